@@ -63,7 +63,9 @@ must run while it is low.
 
 The 8 cycles cover the two-flop synchronizer into the other domain, the
 distribution register and the tile's input register, so that the far side of
-every FIFO and handshake is in reset before the near side leaves it.
+every FIFO and handshake is in reset before the near side leaves it. The
+configuration reset's length assumes that ``cfg_clk`` is no faster than
+``net_clk``.
 
 Block ports
 -----------
@@ -485,8 +487,8 @@ Address map
 Tile registers
 ~~~~~~~~~~~~~~
 
-Offsets within a tile's range. Writes use ``cfg_wdata[15:0]``; the upper bits
-are ignored.
+Offsets within a tile's range. Writes use ``cfg_wdata[15:0]``. Bits above a
+register's fields are ignored on a write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -532,10 +534,14 @@ against the registers before the write:
 2. ``enable`` is 1 and another enabled output lane selects ``input``:
    ``CONFLICT``.
 3. The output lane is enabled, the new value differs from the old (in the
-   enable bit or the input index), and ``INFLIGHT[o]`` is not 0: ``BUSY``.
+   enable bit or the input index), and the lane has words in flight:
+   ``INFLIGHT[o]`` is not 0, or a word passes through the lane in the cycle in
+   which the write is judged. ``BUSY``.
 4. Otherwise ``OK``. A write with ``enable`` 0 stores input index 0. If the
    lane becomes enabled with an ingress lane as its input, and it was not
    enabled with that input before, the ingress lane's counter loads its preload.
+   A credit returned to that counter in the same cycle is lost to the load;
+   only an orphan of the previous circuit can arrive then.
 
 Rewriting an enabled lane with its own value is ``OK`` and changes nothing. An
 error event in the same cycle as the write that clears its bit leaves the bit
@@ -633,7 +639,8 @@ Test ports
 ``scan_en`` and ``scan_mode`` must be 0 in functional use. In ``shift`` mode
 every clock runs at 20 MHz, ``scan_mode`` is 1 and ``scan_en`` is 1 while the
 chains shift. With ``scan_mode`` at 1 the reset synchronizers pass their reset
-input straight through, so the tester controls every reset from its pin. Clock
+input straight through, so every reset follows its pin after the distribution
+registers, which are scan flip-flops themselves. Clock
 gates are forced open by ``scan_en``.
 
 Tile ports
