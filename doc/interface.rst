@@ -360,7 +360,8 @@ to the input that ``o`` selects, where it is registered again before it leaves
 on that input's credit pin (or reaches the ingress lane's counter).
 
 Every output lane counts its words in flight: plus one for each word it sends,
-minus one for each credit it receives. A credit that arrives on a disabled
+minus one for each credit it receives. ``INFLIGHT`` counts a word from the cycle
+after it has left the output register. A credit that arrives on a disabled
 output lane or on one with no words in flight is stray. It is dropped and sets
 the sticky bit ``ERROR.stray``.
 
@@ -535,8 +536,8 @@ against the registers before the write:
    ``CONFLICT``.
 3. The output lane is enabled, the new value differs from the old (in the
    enable bit or the input index), and the lane has words in flight:
-   ``INFLIGHT[o]`` is not 0, or a word passes through the lane in the cycle in
-   which the write is judged. ``BUSY``.
+   ``INFLIGHT[o]`` is not 0, or a word passes through the lane or stands in its
+   output register in the cycle in which the write is judged. ``BUSY``.
 4. Otherwise ``OK``. A write with ``enable`` 0 stores input index 0. If the
    lane becomes enabled with an ingress lane as its input, and it was not
    enabled with that input before, the ingress lane's counter loads its preload.

@@ -109,12 +109,13 @@ module tile_crossbar
     end
   end
 
+  // words are counted from the output register, a cycle after the switch, to keep the adder off the mux path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= '0;
     end else begin
       for (int o = 0; o < PORTS; o++) begin
-        inflight[o] <= inflight[o] + COUNT_WIDTH'(output_next[o]) - COUNT_WIDTH'(credit_accepted[o]);
+        inflight[o] <= inflight[o] + COUNT_WIDTH'(tx_valid[o]) - COUNT_WIDTH'(credit_accepted[o]);
       end
     end
   end
@@ -141,7 +142,8 @@ module tile_crossbar
     end
   end
 
-  assign forwarding = output_next;
+  // words not yet counted, for the busy rule
+  assign forwarding = output_next | tx_valid;
   assign orphan_event = |orphan;
   assign stray_event = |credit_stray;
 

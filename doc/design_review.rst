@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before any design work,
+in three passes: ordinary operation; limits, errors and mode changes; and the
+area, pin, timing, clock and power budgets. A second review of the plan added
+R-11 to R-14. Each row gives the failing case that was worked through the plan,
+its severity, the fix that the specification now carries, and the test or run
+that covers it with its present result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - An 8-word egress FIFO with the cluster at 110 MHz. The loop from a write
+       through both pointer synchronizers back to the next write into the same
+       entry takes 9 to 10 cycles once the SRAM read and the read register are
+       counted, so a lane runs at 800 to 889 words per thousand cycles.
+     - serious
+     - Egress FIFO of 16 words, ingress FIFO of 8 words with its loop held to 7
+       cycles, flags decoded without a register of their own. Both loops are
+       stated in the interface specification (Ingress lanes, Stream buffers).
+     - Sustained workload run, ``lane_rate_permille`` of at least 1000.
+       Result: see the verification plan.
+   * - R-2
+     - Agent-link outputs timed from the clock port: a 2.0 ns trunk, the tile's
+       tree, clock-to-output and wire arrive at 5.4 to 6.1 ns against 5.22 ns.
+     - serious
+     - Port budgets count from the mean register clock arrival. The block's
+       registers are balanced to the tiles', and outer-link registers lie
+       within 1.5 ns of their pins.
+     - Placed timing of the agent-link paths; flat timing across block and
+       tiles (not run yet).
+   * - R-3
+     - East and west pins at two met3 tracks: 546 pins need 743 um in an
+       opening of 569 um, and a tile's 408 ``outer_x`` pins need 555 um where
+       525 um are free.
+     - serious
+     - Pins at a pitch of 1.5 tracks, openings re-derived, block pins in line
+       with tile pins, north and south pins on met2 and met4.
+     - Floorplan check (pin sides and pitch) and global route of the block
+       with no overflow (not run yet).
+   * - R-4
+     - Mirroring puts each tile's sending pin opposite its neighbour's sending
+       pin in every inner channel, so the two nets of a lane pair cross on one
+       layer.
+     - minor
+     - Sending and receiving bits of a lane interleaved on the inner edges,
+       their jogs on different layers.
+     - Detailed route of the block with no violation in the channels (not run
+       yet).
+   * - R-5
+     - A middle SRAM has its write and read data pins on opposite long edges,
+       so egress lane 1 runs 1.1 to 1.6 mm.
+     - minor
+     - Read side, read register and egress FIFO toward the owner's opening,
+       write bus around the SRAM's end, registered at both ends.
+     - Placed timing of egress lane 1 at the slow corner (not run yet).
+   * - R-6
+     - Each FIFO side reset by its own domain alone: a network reset leaves 11
+       stale egress words to the cluster, and a cluster reset lets 3 stale
+       ingress words into a live circuit while the port still accepts words.
+     - serious
+     - Every asynchronous FIFO and the configuration handshake are reset as
+       units, with empty and full shown until both sides are out of reset.
+       Minimum reset lengths per clock, clocks running during reset.
+     - Testbench: each reset alone at its minimum length in each cycle of a
+       FIFO transfer, resets together, first access after each reset.
+   * - R-7
+     - Per-lane clock gates that close when reset clears the select, so the
+       reset never reaches the gated registers and ``valid`` stays high.
+     - serious
+     - Only data registers are gated, by the incoming ``valid``. Every gate is
+       open while its domain's reset is asserted.
+     - Four-state reset simulation (not run yet); testbench teardown of a
+       running lane.
+   * - R-8
+     - Credits follow whatever input a lane selects when they arrive, so
+       disabling or re-pointing a lane with words buffered loses or misdirects
+       them, and a preload rewritten mid-stream overcommits the buffer.
+     - serious
+     - Words in flight counted per output lane. Changing or disabling a lane
+       with words in flight, and writing the preload of a selected ingress
+       lane, are refused.
+     - Testbench: teardown, re-point and preload rewrite in mid-stream.
+   * - R-9
+     - A select code that names no input was accepted and fed an X in RTL and
+       an arbitrary input in the netlist.
+     - minor
+     - Such codes are refused with ``NO_INPUT``.
+     - Testbench writes every unused code.
+   * - R-10
+     - A tile of 585 x 725 um holds 21,000 cells of 12 um2 at 61% with taps,
+       not the starting 58%.
+     - minor
+     - The tile is sized from its synthesized cell area at 58% with taps; the
+       outline follows.
+     - Floorplan check of the placed tile's utilization.
+   * - R-11
+     - Words sent before the destination tile's select is set vanish without
+       their credits, so the source's words in flight never return to zero and
+       every later change is refused until a network reset. Teardown has the
+       same hole.
+     - serious
+     - A word that no enabled output lane takes is an orphan: it is dropped,
+       its credit is returned and ``ERROR.orphan`` is set. Circuits are set up
+       from the destination and torn down from the source.
+     - Testbench orphan case; protocol model.
+   * - R-12
+     - A network reset alone leaves agent links with stale credits, giving an
+       overflow or a permanent stall, and lets agents send during the reset.
+     - serious
+     - Agents are reset with ``net_rst_n`` and hold ``valid`` and ``credit``
+       low for 8 cycles after it. Credits that arrive at a disabled lane are
+       stray and dropped.
+     - Testbench network reset in mid-traffic, stray credit case.
+   * - R-13
+     - Words dropped on overflow return no credits, so the lanes on the path
+       keep words in flight for ever and cannot be torn down or corrected.
+     - serious
+     - Every dropped word returns a credit. A second credit in one cycle is
+       queued in ``PENDING``.
+     - Testbench overflow, teardown and re-use after it.
+   * - R-14
+     - A network reset during a configuration handshake with ``cfg_req`` held
+       high repeats an acknowledged write after the reset.
+     - serious
+     - The handshake is reset as a unit, ``cfg_ack`` is held in ``cfg_clk``
+       until ``cfg_req`` falls, and an access met by a network reset is
+       acknowledged with ``0xFFFFFFFF``.
+     - Testbench network and configuration resets in every handshake cycle.
+
+Checked and found sound in the review: the hop latency of two cycles, the
+credit round trip of about 22 cycles against a preload of 512, the SRAM's port
+use and half-cycle read, the address space, the mirroring of inner links and
+clock pins, channels of 20 um, the crossbar stage at about 6.9 ns with derates,
+clock insertion within 4.0 ns, the IR-drop split and scan shift at 20 MHz.
