@@ -9,12 +9,17 @@ set margin_y [expr {2 * $row_height}]
 # taps stand every 14 um in alternate rows, one 0.46 um site for each 28 um of row
 set tap_share [expr {$site_width / 28.0}]
 
+# each flip-flop counts at its scan twin's area, since the swap follows the floorplan
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sky130_fd_sc_hd__dfxtp_(\d+)$} [$master getName] -> drive]} {
+        set master [$db findMaster sky130_fd_sc_hd__sdfxtp_$drive]
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cell_count
 }
@@ -31,7 +36,7 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 
 set lines [list \
     [format "cells                %d" $cell_count] \
-    [format "cell area            %.0f um2" $cell_area] \
+    [format "cell area            %.0f um2, flip-flops as scan flip-flops" $cell_area] \
     [format "tap share            %.4f of the core" $tap_share] \
     [format "core area            %.0f um2 = cell area / (%.2f - tap share)" $core_area $utilization] \
     [format "core                 %.2f x %.2f um (width over height %.3f)" $core_width $core_height [expr {$core_width / $core_height}]] \
