@@ -552,8 +552,8 @@ is ``SELECTED``. Writes to ``INFLIGHT``, ``CREDIT``, ``INGRESS`` and ``PARAMS``
 are ``READ_ONLY``. Offsets not in the table are unmapped.
 
 A write takes effect in the cycle after the tile has judged it, so a word or
-credit of that cycle sees the old value. Because of the orphan rule this cannot
-lose a credit.
+credit of that cycle sees the old value. Together with the busy rule and the
+orphan rule this cannot lose or invent a credit.
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -737,7 +737,10 @@ stands; the block decodes the tile from the address.
 ``<link>`` is ``outer_y``, ``outer_x``, ``inner_x`` or ``inner_y``. At
 ``L = 6`` the tile has 1,826 signal pins.
 
-The tile takes one access when ``cfg_valid`` is high for a cycle. It registers
+The tile takes one access when ``cfg_valid`` is high for a cycle. ``cfg_valid``
+is never high in two consecutive cycles, so that the credit of a word orphaned
+by one write reaches its ingress counter before a later write can load the
+preload. It registers
 the request at its pins, judges it in the next cycle, and drives the read value
 or the result code on ``cfg_rdata`` from a register two cycles after
 ``cfg_valid``. ``cfg_rdata`` holds until the next access. The result codes are

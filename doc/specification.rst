@@ -1,0 +1,375 @@
+Carnelian-NOC specification
+===========================
+
+Carnelian-NOC is a circuit-switched stream network for the four DSP clusters of
+a radio baseband SoC and the chip's stream agents. Four copies of one hardened
+router tile stand in a 2x2 grid in the middle of the block. The block level
+holds the eight stream-buffer SRAMs, the egress FIFOs toward the clusters, the
+configuration port, and the clock and reset distribution. The block is built
+in sky130 (sky130_fd_sc_hd cells and sky130_sram_macros) for 110 MHz at the
+slow corner (ss, 1.60 V, 100 C).
+
+The ports, registers, protocols and reset behaviour are given in the
+Carnelian-NOC interface document. This document gives the structure, the
+floorplan, the clocking, the power grid and the budgets, each derived from the
+requirements and the synthesized design.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Block
+     - ``carnelian_noc``
+   * - Partition
+     - ``noc_tile``, placed as ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``,
+       ``u_tile_sw``
+   * - Network clock and reset
+     - ``net_clk`` (110 MHz), ``net_rst_n``
+   * - Cluster clocks and resets
+     - ``cluster_<pos>_clk`` (up to 110 MHz), ``cluster_<pos>_rst_n``
+   * - Configuration clock and reset
+     - ``cfg_clk`` (50 MHz), ``cfg_rst_n``
+   * - Tile clocks
+     - ``net_clk`` and ``ingress_clk`` (the cluster clock of the tile's place)
+   * - Modes
+     - ``func``, and ``shift`` (every clock at 20 MHz, ``scan_mode`` at 1)
+   * - Lanes per link
+     - ``LANES`` in ``noc_pkg``, 6 (range 3 to 7), one value for both levels
+
+Clock names in the constraints equal the clock port names at each level.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Module
+     - Function
+   * - Crossbar
+     - tile
+     - ``tile_crossbar``
+     - 26 input lanes to 26 output lanes of 33 bits, input register at the
+       link pins, one mux stage, output register at the link pins; credit
+       return; words in flight per output lane; orphan and stray detection
+   * - Ingress lane (2)
+     - tile
+     - ``tile_ingress``
+     - 8-word asynchronous FIFO from the cluster clock and a credit counter
+   * - Tile registers
+     - tile
+     - ``tile_registers``
+     - select and preload registers, refusal rules, status and error bits
+   * - Stream buffer (8)
+     - block
+     - ``stream_buffer``
+     - 512-word circular buffer in one SRAM, drop credit queue, read register
+   * - Egress FIFO (8)
+     - block
+     - ``async_fifo``
+     - 16 words from ``net_clk`` to the cluster clock
+   * - Configuration port
+     - block
+     - ``cfg_port``, ``cfg_decoder``
+     - four-phase handshake in ``cfg_clk``, access engine and block registers
+       in ``net_clk``
+   * - Wrappers
+     - both
+     - ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - the SRAM macro, the kit's clock gate with test enable, two-flop
+       synchronizers, reset synchronizers with a test bypass
+
+Size
+----
+
+``LANES`` was set from the first synthesis of each level, with flip-flops kept
+as written. The block count excludes the tiles, which are black boxes at that
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells per tile
+     - Block level
+     - Total
+   * - 5
+     - 18,253
+     - 10,787
+     - 83,799
+   * - 6
+     - 24,420
+     - 10,787
+     - 108,467
+   * - 7
+     - 30,800
+     - 10,787
+     - 133,987
+
+At 6 lanes the total comes nearest the estimate of 109,000 cells. A tile holds
+2,868 flip-flops and 26 clock gates.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized from its synthesized cell area at the starting utilization of
+58%, with taps counted and every flip-flop counted at the area of its scan twin,
+since the swap follows the floorplan. Taps take one 0.46 um site for every 28 um
+of row (every 14 um in alternate rows), 1.64% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area with scan flip-flops
+     - 220,563 um2
+   * - Core area, 220,563 / (0.58 - 0.0164)
+     - 391,366 um2
+   * - Core, width over height 0.77
+     - 549.24 x 712.64 um
+   * - Margins
+     - 4.60 um at the sides, 5.44 um at top and bottom
+   * - Die
+     - 558.44 x 723.52 um, 0.404 mm2
+
+The width over height of 0.77 follows from the pin demand: the west edge carries
+465 pins at one met3 pin per 1.02 um (474 um), and the north edge 544 pins on
+met2 and met4.
+
+Tile pins are placed in the tile's own frame, drawn as the north-west tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - North, from the west end
+     - ``outer_y_*``, then ``ingress_*`` and ``egress_*``
+     - met2, met4
+   * - West, from the north end
+     - ``outer_x_*``, then ``cfg_*``, resets, ``ingress_clk`` and ``scan_*``
+       (facing the middle SRAM)
+     - met3
+   * - East
+     - ``inner_x_*``
+     - met3
+   * - South
+     - ``inner_y_*``
+     - met2, met4
+   * - South-east corner
+     - ``net_clk`` (the centre of the block for every copy)
+     - met2
+
+Pins stand at least 1.5 routing tracks apart (met2 0.69 um, met3 1.02 um, met4
+1.38 um). Mirroring puts each tile's sending pin opposite its neighbour's
+sending pin, so on the inner edges the sending and receiving bits of each lane
+alternate, and every connection across a channel jogs by one pin slot, the two
+jogs of a pair on different layers.
+
+Block
+~~~~~
+
+The outline is set by the SRAM halos and the pin openings. Each SRAM is 683.10
+x 416.54 um, placed with its long side horizontal, 20 um from the block edges
+it faces and 30 um from the quad of tiles. The tiles form a quad with 20 um
+channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Width
+     - 2 x (20 + 683.10 + 30) + 2 x 558.44 + 20
+     - 2,603.08 um
+   * - Height
+     - 2 x (20 + 416.54 + 30) + 2 x 723.52 + 20
+     - 2,400.12 um
+   * - Area
+     -
+     - 6.25 mm2 (at most 7 mm2)
+   * - Width over height
+     -
+     - 1.085 (0.9 to 1.1)
+   * - Quad
+     - x from 733.10 to 1,869.98, y from 466.54 to 1,933.58
+     -
+
+The estimate of 4.5 mm2 counted 0.25 mm2 per SRAM and no pin openings. The
+outline is fixed once the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Orientation
+     - Owns the SRAMs
+   * - ``u_tile_nw``
+     - R0
+     - north-west corner (buffer 0), north middle (buffer 1)
+   * - ``u_tile_ne``
+     - MY
+     - north-east corner (buffer 2), east middle (buffer 3)
+   * - ``u_tile_se``
+     - R180
+     - south-east corner (buffer 4), south middle (buffer 5)
+   * - ``u_tile_sw``
+     - MX
+     - south-west corner (buffer 6), west middle (buffer 7)
+
+A corner SRAM stands 20 um from both edges, with its write pins toward its tile.
+A middle SRAM is centred on the channel between the two tiles of its edge, with
+its read pins, read register and egress FIFO toward its owner's opening, and
+takes its write bus around its end. Egress lane 1 therefore runs up to 1.6 mm,
+registered at both ends. SRAMs keep R0, MX, MY or R180, and each SRAM's top edge
+lies 0.8 um above a multiple of 6.9 um.
+
+Each block edge has two openings between its SRAMs. Each opening carries one
+tile's outer link, and the opening on the owner's side also carries the
+cluster port. An edge carries 954 pins (two links of 408 and a cluster port of
+138). North and south pins use met2 and met4 (2.17 pins per um at 1.5 tracks),
+east and west pins met3 (0.98 pins per um). An opening of the north or south
+edge is 256.9 um wide, for 546 pins that need 252 um. The configuration, clock,
+reset and scan pins share the south-west opening of the south edge. Block pins
+line up with the tile pins, so a link leaves the tile straight toward the block
+edge.
+
+Layers
+~~~~~~
+
+Tiles route on met1 to met4, with supply pins on met4 straps. The block routes
+on met1 to met5, with met5 straps over the tiles and SRAMs joined to their met4
+by via4.
+
+Clocks and timing budgets
+-------------------------
+
+``net_clk`` enters on the south edge at the south-west corner, runs as a
+buffered trunk through the south band and the middle channel to the centre, and
+feeds the four tile clock pins from one point. The block's own network
+registers and SRAM clock pins are balanced to the tiles' registers. Port
+budgets count from the mean clock arrival at the registers, so this balance is
+what makes the block's budgets hold for paths that start or end inside a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner
+     - Value
+   * - Trunk, pin to tile clock pins
+     - 2.0 ns
+   * - Tile tree
+     - 1.5 ns
+   * - Insertion delay
+     - at most 4.0 ns (limit 6.0 ns)
+   * - Skew across both levels
+     - at most 0.8 ns
+   * - Skew within a tile
+     - at most 0.3 ns
+
+Setup uncertainty is 3% of each period (0.273 ns at 9.09 ns, 0.6 ns at 20 ns,
+1.5 ns at 50 ns) and hold uncertainty 50 ps. On-chip variation is 5% early and
+late on cells and nets at every corner, and 10% on the SRAM, whose only timing
+view is typical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Agent link pin to tile register
+     - 3.6 ns outside the block, 5.22 ns inside after uncertainty
+   * - Agent link at the block output
+     - 9.09 - 3.6 - 0.273 = 5.22 ns from the mean register clock to the pin,
+       for clock-to-output, the tile's pin path, up to 1 mm of block wire and
+       0.4 ns of skew
+   * - Cluster ports
+     - 4.1 ns outside the block
+   * - Configuration port
+     - 10 ns outside the block, ``cfg_clk``
+   * - Tile link, ingress, egress and configuration pins
+     - registered at the pin, 60% of the period outside the tile (5.45 ns), at
+       least 0.2 ns
+   * - Tile ``ingress_ready``
+     - 5.0 ns outside the tile (the block's 4.1 ns cluster budget and 0.9 ns
+       of block wire), because it is decoded from the FIFO pointers
+   * - Inner link
+     - output register, pin, channel, pin, input register in one cycle
+   * - Crossbar
+     - input register to output register in one cycle
+   * - SRAM read
+     - falling edge to the read register, half a cycle
+   * - Crossings
+     - Gray pointers, held data and synchronized resets bounded by
+       ``set_max_delay`` of one ``net_clk`` period with ``set_false_path
+       -hold``
+
+The hop latency is two cycles: a word captured by one tile's input register is
+in its output register a cycle later and in the next tile's input register a
+cycle after that, within the limit of three cycles.
+
+FIFO loops
+----------
+
+A FIFO sustains one word per cycle between equal clocks only if the loop from a
+word's write, through its pointer's synchronizer, the reader, and the returning
+pointer's synchronizer, to the next write into the same entry fits in its depth.
+With two-flop synchronizers and flags decoded straight from the pointers, the
+ingress loop takes at most 7 cycles (1 for the write pointer, 2 and up to 1 of
+phase for the synchronizer, 1 for the read, 2 for the returning synchronizer)
+against a depth of 8. The egress loop adds the SRAM read, the read register and
+the in-flight count to at most 11 cycles, against a depth of 16.
+
+Power grid
+----------
+
+The static IR-drop limit of 3% per rail is shared between the levels, 1.2% in
+the tile and 1.8% at the block, with 6 mW counted for each SRAM. The tile's grid
+has met1 rails and met4 straps, 1.6 um wide, every 100.28 um for each rail. At
+the slow corner the placed tile draws about 23 mW, so a strap carries at most
+3.8 mA against its current limit of 10.9 mA. The block adds met5 straps over
+every tile and SRAM.
+
+Test
+----
+
+Every flip-flop is a mux-D scan flip-flop, swapped in after the floorplan and
+stitched by location after the first global placement. No chain crosses a
+clock domain, so no lock-up latches are needed, and no chain ends on the first
+stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - Tile
+     - four ``net_clk`` chains (0 to 3), one ``ingress_clk`` chain (4)
+   * - Block
+     - chains 0 to 3 join the four tiles' network chains with the block's own
+       ``net_clk`` flip-flops; chain 4+p joins tile p's ingress chain with its
+       cluster's egress-FIFO read side; chain 8 holds the ``cfg_clk``
+       flip-flops
+
+Clock gates are the kit's ``sdlclkp`` cells, opened by ``scan_en`` during shift.
+Only data registers are gated: the 32 data bits of each crossbar output lane,
+enabled by the lane's incoming ``valid``, and the stream buffer's read register.
+Every gate is open while its domain's reset is asserted.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The outline above follows the present synthesis and
+will be fixed at the freeze.
