@@ -12,5 +12,8 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE = eqcheck
 EQUIVALENCE_REFERENCE = gatesyn ref
 
-# simulation
+# simulation: a four-state run of a file list
 SIMULATOR = poppy
+SIMULATE = $(SIMULATOR) sim --seed 1 --timescale 1ns/1ps
+SIMULATE_TOP = --top
+SIMULATE_NETLIST_OPTIONS = -nospecify
