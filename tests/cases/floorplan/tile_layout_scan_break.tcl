@@ -1,0 +1,1 @@
+[[chain_flop 2 10] findITerm SCD] disconnect

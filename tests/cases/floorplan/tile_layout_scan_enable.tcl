@@ -1,0 +1,1 @@
+[[chain_flop 3 7] findITerm SCE] disconnect
