@@ -112,3 +112,4 @@ check-reset-x-netlist:
 	@$(RESET_XCHECK) $(CHECKS)/reset/netlist.f > $(CHECKS)/reset/netlist.log 2>&1 || status=$$?; \
 	grep '^reset X check' $(CHECKS)/reset/netlist.log || true; \
 	grep -q '^reset X check: PASS' $(CHECKS)/reset/netlist.log && [ -z "$$status" ]
+-include scripts/flow_gate.mk

@@ -1,0 +1,1 @@
+file delete $::env(CASE_RESULTS)/$::env(CASE_STAGE).sdc

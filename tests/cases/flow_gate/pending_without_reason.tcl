@@ -1,0 +1,7 @@
+set stream [open $::env(CASE_RESULTS)/$::env(CASE_STAGE).sdc a]
+puts $stream {set_false_path -from [get_ports no_such_port]}
+close $stream
+
+set stream [open $::env(CASE_PENDING) w]
+puts $stream "noc_tile-flow-unmatched_constraint"
+close $stream
