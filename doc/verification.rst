@@ -1,0 +1,193 @@
+Verification plan
+=================
+
+The block is verified by one self-checking testbench (``noc_tb``) that drives
+``carnelian_noc`` at its ports only and compares everything it sees with a
+transaction-level reference model. Both were written from the interface
+specification, not from the RTL. The tile is tested where it stands in the
+block.
+
+Testbench
+---------
+
+The testbench holds the design once, as ``dut``, with ``LANES`` taken from the
+RTL package. It consists of four files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/noc_model.sv``
+     - Package ``noc_model``: circuits and their hops, source credit counters,
+       the words of each source in the order sent, stream buffers of 512 words
+       with their 16-word egress FIFO, overflow and drop credit, the register
+       file of every tile with the refusal rules and result codes, the address
+       decode, and the outcome of each reset.
+   * - ``tb/noc_tb.sv``
+     - Module ``noc_tb``: clocks, resets, the agent sources and sinks, the
+       cluster sources and sinks, the configuration requester and its protocol
+       monitor, and the runs.
+   * - ``tb/sram_model.sv``
+     - Behavioural model of ``sky130_sram_2kbyte_1rw1r_32x512_8``. Inputs are
+       registered at the rising edge, writes take place at the falling edge,
+       and read data is driven 3 ns after the falling edge with ``dout`` unknown
+       from 1 ns after the rising edge until then.
+   * - ``rtl/noc_pkg.sv``
+     - Taken from the RTL for ``LANES``.
+
+Every input is driven a quarter period after the rising edge of its own clock
+and every output is sampled at three quarters of the period, so results do not
+depend on the order of events at an edge. Resets change at 0.3 of a period.
+Cycle numbers are counted on ``net_clk``.
+
+Agent sources send only while their credit counter is above zero. Agent sinks
+have a depth chosen per run and return one credit for every word that they
+consume. Cluster sources hold ``in_valid`` and the word until ``in_ready``
+takes it. Cluster sinks drive ``out_ready`` at a rate chosen per lane. All of
+these follow the reset rules of the specification: agents hold ``valid`` and
+``credit`` low while ``net_rst_n`` is low and for 8 cycles after, and the
+requester drops ``cfg_req`` when it sees ``cfg_rst_n`` low.
+
+Checks
+~~~~~~
+
+The following checks are made in every run.
+
+* Every word that leaves the block is compared with the head of the stream of
+  the circuit that ends on its lane (data, order and lane). A word on a lane
+  that ends no circuit fails.
+* Between agents, a word takes exactly ``2h`` cycles from the ``rx`` pins to
+  the ``tx`` pins through ``h`` tiles (assertion ``hop_latency``), and every
+  credit returns to the source exactly ``2h`` cycles after the sink gave it.
+* An agent source never receives a credit with no word outstanding, and an
+  agent sink never receives more words than its depth.
+* The configuration port gives one acknowledge per request, holds
+  ``cfg_rdata`` while ``cfg_ack`` is high, and lowers ``cfg_ack`` only after
+  ``cfg_req`` (a configuration reset aside). Every write result and every read
+  value is compared with the model.
+* No output is unknown once the first reset has acted. From 6 cycles after a
+  reset pin falls until it rises, ``tx_valid``, ``rx_credit``, ``in_ready``,
+  ``out_valid``, ``cfg_ack`` and ``cfg_rdata`` are low in the domains that the
+  reset reaches.
+* At the end of every run all traffic drains, every agent source has all its
+  credits back, and ``INFLIGHT`` of all 104 output lanes, ``CREDIT``,
+  ``ERROR``, ``INGRESS``, ``LEVEL``, ``STATUS`` and ``PENDING`` match the
+  model.
+
+Words lost in a reset are accepted only where the specification allows them.
+A network reset may end any stream, but only as a tail, and nothing sent before
+it may come out after its pin rises. A cluster reset may remove at most the 8
+newest words of each of its ingress lanes, and at most 16 words at the head of
+each of its egress lanes, after which the stream goes on in order.
+
+Clocks and reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``net_clk`` runs at the period given by ``+period_ns``. ``cfg_clk`` runs at
+50 MHz. In the workload runs every cluster clock runs at the period of
+``net_clk`` with a phase that differs per cluster and per seed. In the other
+runs the cluster clocks run at 110, 93, 75 and 52 MHz.
+
+Each reset in the reset runs is held low for exactly its minimum length: 160 ns
+for ``net_rst_n`` (8 cycles of ``cfg_clk``, the slowest clock), 8 cycles of the
+slower of the cluster clock and ``net_clk`` for ``cluster_<pos>_rst_n``, and
+160 ns for ``cfg_rst_n``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusargs
+     - What the run checks
+   * - ``+test=paths``
+     - Eleven circuits at once of one to four tiles: agent to agent, agent to
+       cluster, cluster to agent and cluster to cluster (within a tile and
+       across tiles). Random rates, sink depths from 1 to 48 and cluster read
+       rates. Then every sink is stalled and ``INFLIGHT`` is read on every hop,
+       with ``LEVEL``, ``CREDIT`` and ``INGRESS``.
+   * - ``+test=config``
+     - Every select code from ``N`` to 31 with enable set in every tile
+       (``NO_INPUT``), and the same codes disabled (stored as 0). Conflicting
+       selects on every input of one tile and on a sample of the others.
+       Change and disable of a lane with words in flight on both hops of a
+       circuit (``BUSY``), with ``CONFLICT`` and ``NO_INPUT`` judged ahead of
+       ``BUSY``. Preload of a selected ingress lane (``SELECTED``). Writes to
+       every read-only register kind (``READ_ONLY``). Every unmapped offset of
+       one tile, unmapped offsets of every tile, of every stream buffer and of
+       the block (``UNMAPPED``, reads give 0). Upper half of tile writes set
+       to noise.
+   * - ``+test=teardown``
+     - Teardown refused with words in flight, then torn down and the lanes
+       re-used by an ingress lane and in the other direction. Preloads of 600
+       and 700 into stalled clusters: ``LEVEL`` of 512, ``INFLIGHT`` of 512 on
+       every hop, ``CREDIT`` of 88, the drop credits, ``STATUS.overflow``
+       written with 0 and with 1, then exactly 528 words delivered in order.
+       Re-use of the overflowed buffer. A preload of 900 with the cluster
+       reading 25% of cycles, so drops and reads meet: the delivered words
+       must be an ordered subset and every credit must return.
+   * - ``+test=orphan``
+     - Source hop enabled before the destination: three words are dropped,
+       their credits return, ``ERROR.orphan`` is set and the lane can still
+       be changed. The same from an ingress lane (``CREDIT`` restored). Stray
+       credits on a disabled lane and on an enabled lane with nothing in
+       flight set ``ERROR.stray`` and reach no source. Each error bit is
+       cleared alone.
+   * - ``+test=reset_net``
+     - Network reset in mid-traffic on four circuits, started in each of 24
+       consecutive cycles after an ingress handshake, so that it meets every
+       cycle of the ingress and egress transfers. Registers read in the first
+       ``cfg_clk`` cycle after the reset. Then a network reset during a write
+       with ``cfg_req`` held high, at 11 offsets from two cycles before the
+       request to 8 cycles after: one acknowledge, result ``OK`` or
+       ``0xFFFFFFFF``, and the register at its reset value afterwards.
+   * - ``+test=reset_cluster``
+     - Each cluster reset alone, 12 times per cluster, started in successive
+       cluster cycles after an ingress handshake, with traffic into and out of
+       both lanes of the cluster and an agent circuit through the tile.
+       Circuits, credit counters and buffered words must survive.
+   * - ``+test=reset_cfg``
+     - Configuration reset started at 12 offsets of a write handshake while
+       traffic runs. The register read back in the first cycle after the
+       reset holds the old or the new value, the new one if the write was
+       acknowledged.
+   * - ``+test=reset_all``
+     - All six resets overlapping in mid-traffic at random offsets, six times,
+       with the first access after them.
+   * - ``+test=random_start``
+     - Random values on every input, random configuration requests, then every
+       reset at its minimum length. The block must come out of reset with
+       clean outputs and every register at its reset value, then carry
+       traffic.
+   * - ``+test=workload +seed=1``, ``+test=workload +seed=2``
+     - The sustained workload, below.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+Every lane is configured: all 48 agent ``rx`` lanes and all 8 ingress lanes are
+sources, all 48 agent ``tx`` lanes and all 8 egress lanes are destinations,
+and 24 of the 56 circuits cross three tiles over the inner links. Agent sinks
+have a depth of 32, stream buffer destinations a preload of 512, every sink is
+always ready and every source always sends. After 400 cycles of start-up the
+words sent and delivered on every circuit are counted over 2,000 cycles. The
+run prints ``FIGURE lane_rate_permille N``, the lowest rate of any lane in
+words per thousand ``net_clk`` cycles, and fails if N is below 1000. This run
+also gives the switching activity for power.
+
+Not tested
+----------
+
+* An error event in the same cycle as the write that clears its bit, and a
+  drop in the same cycle as a write to ``STATUS``. The cycle in which a tile
+  judges a write cannot be placed from the ports.
+* A non-zero ``PENDING`` read. Drops and reads are made to meet in the
+  teardown run, but ``PENDING`` is read only at rest.
+* Cluster clocks faster than ``net_clk``, and ``cfg_clk`` below 50 MHz.
+* The scan chains and ``scan_mode``. Scan inputs are held at 0.
+* Which words a cluster reset removes from an ingress lane. Up to the 8 newest
+  may go, and a stale word from the FIFO that comes out before the first new
+  word is not told apart from a word that was already past the FIFO.
