@@ -84,6 +84,7 @@
   "bench": {
     "top": "noc_tb",
     "files": [
+      "tb/sram_model.sv",
       "tb/noc_model.sv",
       "tb/noc_tb.sv"
     ],
@@ -91,7 +92,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=paths"
+      "+test=paths",
+      "+test=config",
+      "+test=teardown",
+      "+test=orphan",
+      "+test=reset_net",
+      "+test=reset_cluster",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=random_start",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

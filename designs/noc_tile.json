@@ -44,6 +44,7 @@
       "rtl/cfg_port.sv",
       "rtl/cfg_decoder.sv",
       "rtl/carnelian_noc.sv",
+      "tb/sram_model.sv",
       "tb/noc_model.sv",
       "tb/noc_tb.sv"
     ],
@@ -51,7 +52,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=paths"
+      "+test=paths",
+      "+test=config",
+      "+test=teardown",
+      "+test=orphan",
+      "+test=reset_net",
+      "+test=reset_cluster",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=random_start",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_nw"

@@ -417,9 +417,12 @@ while ``cfg_ack`` is high. The requester then lowers ``cfg_req`` and the port
 lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low. One request
 gives exactly one access and one acknowledge.
 
-The port does not take a request while the network side is in reset. After
-``cfg_rst_n`` it waits until ``cfg_req`` is seen low before it takes a request,
-so a request that was high across the reset is never taken.
+The port does not take a request while the network side is in reset. A
+request that is high in every cycle of a ``cfg_rst_n`` reset is not taken; the
+port waits until ``cfg_req`` is seen low. A request that is low in any cycle of
+the reset and rises after ``cfg_rst_n`` has risen, even in the first cycle, is
+taken as soon as the port leaves reset (the reset synchronizer adds two
+``cfg_clk`` cycles).
 
 For a read, ``cfg_rdata`` is the register's value with unused bits at 0. For a
 write, ``cfg_rdata`` is the result code below.

@@ -31,6 +31,7 @@ module cfg_port
   } state_t;
 
   state_t state;
+  logic   in_reset;
   logic   network_ready;
   logic   handshake_rst_n;
   logic   acknowledge_seen;
@@ -75,11 +76,21 @@ module cfg_port
   end
 
   // acknowledge
-  // After reset the port waits for cfg_req low, so a request held across the reset is not taken.
+  // A request held high through the whole reset waits for cfg_req low, so it is never taken twice.
+  // Once cfg_req is seen low in any reset cycle the port leaves reset idle, because the requester
+  // may raise it again while the synchronized reset is still asserted.
   // The network reset is checked first because it also clears the acknowledge toggle.
   always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= RELEASE;
+      if (!cfg_req) begin
+        state <= IDLE;
+      end else if (!in_reset || state != IDLE) begin
+        state <= RELEASE;
+      end
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
