@@ -26,3 +26,24 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/noc_tile/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/noc_tile/padding.tcl
+
+# clock tree
+export PRE_CTS_TCL = flow/noc_tile/padding.tcl
+# The tree is built alone and timing is repaired once the port budgets have been
+# read again against it, because they count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Inverters alone and clusters of 24 keep the insertion near the tile's 1.5 ns, which the
+# gated branches set. A slew aim of 0.175 ns at the slow corner keeps the routed tree
+# under 150 ps at the typical one, where 0.22 ns gave 170 ps.
+export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 24 -max_slew 0.175 \
+    -buf_list {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 \
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+export NOC_TILE_SDC = $(SDC_FILE)
+export POST_CTS_TCL = flow/noc_tile/tree.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/noc_tile/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/noc_tile/antennas.tcl
+
+# final report at both corners
+export POST_FINAL_REPORT_TCL = flow/noc_tile/final_report.tcl
