@@ -596,7 +596,9 @@ buffer, disables every circuit and discards every word in the network. The
 ingress and egress FIFOs are reset as units: while the network is in reset
 ``in_ready`` is low and ``out_valid`` is low, and the words in the FIFOs are
 discarded. Agent ``rx_credit`` and ``tx_valid`` are low, and ``rx_valid`` and
-``tx_credit`` are ignored.
+``tx_credit`` are ignored. Agent ``tx_data`` reads 0 from the reset until the
+lane's first word and otherwise holds the last word sent; ``cluster_<pos>_out_data``
+is undefined while ``out_valid`` is low.
 
 The chip's agents are reset with the same ``net_rst_n``. An agent source then
 clears its credit counter, and an agent sink empties its buffer without
