@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements alone before any design work,
 in three passes: ordinary operation; limits, errors and mode changes; and the
 area, pin, timing, clock and power budgets. A second review of the plan added
-R-11 to R-14. Each row gives the failing case that was worked through the plan,
+R-11 to R-14, and the tile's first layout R-15. Each row gives the failing case that was worked through the plan,
 its severity, the fix that the specification now carries, and the test or run
 that covers it with its present result.
 
@@ -135,6 +135,18 @@ that covers it with its present result.
        until ``cfg_req`` falls, and an access met by a network reset is
        acknowledged with ``0xFFFFFFFF``.
      - Testbench network and configuration resets in every handshake cycle.
+   * - R-15
+     - Found in the tile's first layout, not in the review. At 6 lanes every
+       input bit of the crossbar feeds 26 multiplexers spread over the tile,
+       and on met1 to met4 global routing asked for 140% of the tracks at the
+       starting utilization of 58%. The tile routed clean only at 42%
+       (0.562 mm2), which puts the block at 7.46 mm2, above its 7 mm2 ceiling.
+     - serious
+     - ``LANES`` set to 5, the largest value within the block's ceiling: the
+       tile routes clean at 58%. The total cell count then falls from about
+       108,000 to about 84,000 against the estimate of 109,000.
+     - Tile layout runs at 5 and 6 lanes (run records Router tile routing at
+       six lanes and Router tile, crossbar in bit slices).
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

@@ -11,8 +11,8 @@ meet on one address or resource. The testbench and the reference model are
 written from it.
 
 The number of lanes per link is the package parameter ``LANES`` (3 to 7, set to
-6). Below, ``L`` stands for ``LANES`` and ``N = 4*L + 2`` for the number of
-crossbar inputs and outputs of a tile (26 at ``L = 6``).
+5). Below, ``L`` stands for ``LANES`` and ``N = 4*L + 2`` for the number of
+crossbar inputs and outputs of a tile (22 at ``L = 5``).
 
 Clocks and resets
 -----------------
@@ -740,7 +740,7 @@ stands; the block decodes the tile from the address.
      - test
 
 ``<link>`` is ``outer_y``, ``outer_x``, ``inner_x`` or ``inner_y``. At
-``L = 6`` the tile has 1,826 signal pins.
+``L = 5`` the tile has 1,554 signal pins.
 
 The tile takes one access when ``cfg_valid`` is high for a cycle. ``cfg_valid``
 is never high in two consecutive cycles, so that the credit of a word orphaned

@@ -38,7 +38,7 @@ Levels and names
    * - Modes
      - ``func``, and ``shift`` (every clock at 20 MHz, ``scan_mode`` at 1)
    * - Lanes per link
-     - ``LANES`` in ``noc_pkg``, 6 (range 3 to 7), one value for both levels
+     - ``LANES`` in ``noc_pkg``, 5 (range 3 to 7), one value for both levels
 
 Clock names in the constraints equal the clock port names at each level.
 
@@ -55,7 +55,7 @@ Units
    * - Crossbar
      - tile
      - ``tile_crossbar``
-     - 26 input lanes to 26 output lanes of 33 bits, input register at the
+     - 22 input lanes to 22 output lanes of 33 bits, input register at the
        link pins, one mux stage, output register at the link pins; credit
        return; words in flight per output lane; orphan and stray detection
    * - Ingress lane (2)
@@ -88,9 +88,9 @@ Units
 Size
 ----
 
-``LANES`` was set from the first synthesis of each level, with flip-flops kept
-as written. The block count excludes the tiles, which are black boxes at that
-level.
+``LANES`` was chosen from the first synthesis of each level, with flip-flops
+kept as written, and from the tile's routing. The block count excludes the
+tiles, which are black boxes at that level.
 
 .. list-table::
    :header-rows: 1
@@ -99,21 +99,33 @@ level.
      - Cells per tile
      - Block level
      - Total
+     - Tile routes at 58%
    * - 5
-     - 18,253
+     - 18,228
      - 10,787
-     - 83,799
+     - 83,699
+     - yes
    * - 6
      - 24,420
      - 10,787
      - 108,467
+     - no (clean only at 42%)
    * - 7
      - 30,800
      - 10,787
      - 133,987
+     - not tried
 
-At 6 lanes the total comes nearest the estimate of 109,000 cells. A tile holds
-2,868 flip-flops and 26 clock gates.
+At 6 lanes the total comes nearest the estimate of 109,000 cells, but the
+crossbar does not route on the tile's four layers at the starting utilization
+of 58%. Each input bit feeds 26 multiplexers spread over the tile, and global
+routing asked for 140% of the tracks. The tile routed clean only at 42%
+(0.562 mm2), which makes the block 7.46 mm2, above its ceiling of 7 mm2.
+Placing the multiplexers in bit slices cut the wire but added area and did not
+route above 52%. At 5 lanes the crossbar has 22 inputs and outputs, and the
+tile routes clean at 58% with no detailed-routing violation. ``LANES`` is
+therefore 5, the largest value that keeps the block within 7 mm2. A tile holds
+2,528 flip-flops and 22 clock gates.
 
 Floorplan
 ---------
@@ -132,19 +144,20 @@ of row (every 14 um in alternate rows), 1.64% of the core.
    * - Quantity
      - Value
    * - Cell area with scan flip-flops
-     - 220,563 um2
-   * - Core area, 220,563 / (0.58 - 0.0164)
-     - 391,366 um2
+     - 174,789 um2
+   * - Core area, 174,789 / (0.58 - 0.0164)
+     - 310,145 um2
    * - Core, width over height 0.77
-     - 549.24 x 712.64 um
+     - 488.98 x 636.48 um
    * - Margins
      - 4.60 um at the sides, 5.44 um at top and bottom
    * - Die
-     - 558.44 x 723.52 um, 0.404 mm2
+     - 498.18 x 647.36 um, 0.3225 mm2
 
-The width over height of 0.77 follows from the pin demand: the west edge carries
-465 pins at one met3 pin per 1.02 um (474 um), and the north edge 544 pins on
-met2 and met4.
+The width over height of 0.77 follows from the routing. The crossbar's wires
+load met2 most, and at 0.70 global routing asked for 146% of met2's tracks.
+The west edge carries 397 pins at one met3 pin per 1.02 um (405 um), and the
+north edge 476 pins on met2 and met4 (219 um).
 
 Tile pins are placed in the tile's own frame, drawn as the north-west tile.
 
@@ -182,8 +195,10 @@ Block
 
 The outline is set by the SRAM halos and the pin openings. Each SRAM is 683.10
 x 416.54 um, placed with its long side horizontal, 20 um from the block edges
-it faces and 30 um from the quad of tiles. The tiles form a quad with 20 um
-channels.
+it faces. The tiles form a quad with 20 um channels. The routing space between
+the SRAMs and the quad is 55 um on the east and west sides and 60 um on the
+north and south sides, more than the 30 um that the SRAMs' write buses need,
+because the pin openings and the aspect ratio set them (below).
 
 .. list-table::
    :header-rows: 1
@@ -192,19 +207,19 @@ channels.
      - Derivation
      - Value
    * - Width
-     - 2 x (20 + 683.10 + 30) + 2 x 558.44 + 20
-     - 2,603.08 um
+     - 2 x (20 + 683.10 + 55) + 2 x 498.18 + 20
+     - 2,532.56 um
    * - Height
-     - 2 x (20 + 416.54 + 30) + 2 x 723.52 + 20
-     - 2,400.12 um
+     - 2 x (20 + 416.54 + 60) + 2 x 647.36 + 20
+     - 2,308.80 um
    * - Area
      -
-     - 6.25 mm2 (at most 7 mm2)
+     - 5.85 mm2 (at most 7 mm2)
    * - Width over height
      -
-     - 1.085 (0.9 to 1.1)
+     - 1.097 (0.9 to 1.1)
    * - Quad
-     - x from 733.10 to 1,869.98, y from 466.54 to 1,933.58
+     - x from 758.10 to 1,774.46, y from 496.54 to 1,812.26
      -
 
 The estimate of 4.5 mm2 counted 0.25 mm2 per SRAM and no pin openings. The
@@ -237,14 +252,15 @@ registered at both ends. SRAMs keep R0, MX, MY or R180, and each SRAM's top edge
 lies 0.8 um above a multiple of 6.9 um.
 
 Each block edge has two openings between its SRAMs. Each opening carries one
-tile's outer link, and the opening on the owner's side also carries the
-cluster port. An edge carries 954 pins (two links of 408 and a cluster port of
-138). North and south pins use met2 and met4 (2.17 pins per um at 1.5 tracks),
-east and west pins met3 (0.98 pins per um). An opening of the north or south
-edge is 256.9 um wide, for 546 pins that need 252 um. The configuration, clock,
-reset and scan pins share the south-west opening of the south edge. Block pins
-line up with the tile pins, so a link leaves the tile straight toward the block
-edge.
+tile's outer link (340 pins), and the opening on the owner's side also carries
+the cluster port (138 pins). North and south pins use met2 and met4 (2.17 pins
+per um at 1.5 tracks), east and west pins met3 (0.98 pins per um). A north or
+south opening runs from the corner SRAM to the middle SRAM, 55 + 498.18 + 10 -
+341.55 = 221.6 um, for 478 pins that need 220.3 um. On the south edge the
+south-west opening carries ``agent_sw_s``, the configuration port (85 pins) and
+the clock, reset and scan pins (22), 447 pins in 206 um. An east or west
+opening is 509.1 um tall, for 478 pins that need 488 um. Block pins line up
+with the tile pins, so a link leaves the tile straight toward the block edge.
 
 Layers
 ~~~~~~

@@ -1,6 +1,6 @@
 package noc_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 5;
   localparam int PORTS = 4 * LANES + 2;
   localparam int WORD_WIDTH = 32;
   localparam int SELECT_WIDTH = 5;

@@ -21,7 +21,7 @@ router's violations after detailed routing. Area is the die.
      - Area (mm2)
      - Record
    * - noc_tile at 58% utilization
-     -
+     - d7dad8f
      - tile
      - global route, failed
      - +0.241
@@ -32,7 +32,7 @@ router's violations after detailed routing. Area is the die.
      - 0.404
      - Router tile, placed at 58% utilization
    * - noc_tile at 42%, first tree
-     -
+     - 13b9da1
      - tile
      - sign-off
      - +0.078
@@ -41,9 +41,9 @@ router's violations after detailed routing. Area is the die.
      - 59,540
      - 0
      - 0.562
-     - Router tile, routed at 42% utilization
+     - Router tile routing at six lanes
    * - noc_tile at 42%
-     -
+     - 13b9da1
      - tile
      - sign-off
      - +0.012
@@ -52,4 +52,59 @@ router's violations after detailed routing. Area is the die.
      - 59,712
      - 0
      - 0.562
-     - Router tile, routed at 42% utilization
+     - Router tile routing at six lanes
+   * - noc_tile, 5 lanes, 46%
+     - 96777d6 with LANES 5, 46%
+     - tile
+     - detailed route
+     - +0.273
+     - 0.000
+     - +0.132
+     - 22,256
+     - 0
+     - 0.407
+     - Router tile routing at five lanes
+   * - noc_tile, 5 lanes, 50%
+     - 96777d6 with LANES 5, 50%
+     - tile
+     - detailed route
+     - +0.287
+     - 0.000
+     - +0.134
+     - 26,977
+     - 0
+     - 0.374
+     - Router tile routing at five lanes
+   * - noc_tile, 5 lanes, 54%
+     - 8e628e1 with LANES 5, 54%
+     - tile
+     - detailed route
+     - +0.421
+     - 0.000
+     - +0.133
+     - 36,000
+     - 0
+     - 0.346
+     - Router tile routing at five lanes
+   * - noc_tile, 5 lanes, 58%, 0.70
+     - 8e628e1 with LANES 5, 0.70
+     - tile
+     - global route, failed
+     - +0.440
+     - 0.000
+     - +0.134
+     - 41,289
+     - not run
+     - 0.322
+     - Router tile routing at five lanes
+   * - noc_tile, 5 lanes, 58%
+     -
+     - tile
+     - GDS
+     - +0.032
+     - 0.000
+     - +0.111
+     - 33,423
+     - 0
+     - 0.3225
+     - Router tile routing at five lanes

@@ -1,8 +1,6 @@
-# core from the synthesized cell area at 42% utilization, taps counted, width over height 0.77
-# The crossbar's wires fill met1 to met4: at 58% they asked 140% of the global router's
-# tracks, at 45% global routing still overflowed, at 44% detailed routing kept thousands of
-# violations, and 42% routed with none.
-set utilization 0.42
+# core from the synthesized cell area at 58% utilization, taps counted
+# A narrower tile starves met2: at width over height 0.70 the global router asked 146% of met2's tracks.
+set utilization 0.58
 set aspect 0.77
 set site_width 0.46
 set row_height 2.72

@@ -1,5 +1,5 @@
-Router tile, routed at 42% utilization
-======================================
+Router tile routing at six lanes
+================================
 
 The tile was floorplanned at 42% utilization of its synthesized cell area (die
 658.26 x 854.08 um, 0.562 mm2), then placed, given its clock trees, routed on
