@@ -98,7 +98,7 @@ router's violations after detailed routing. Area is the die.
      - 0.322
      - Router tile routing at five lanes
    * - noc_tile, 5 lanes, 58%
-     -
+     - 763cf28
      - tile
      - GDS
      - +0.032
