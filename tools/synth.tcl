@@ -36,6 +36,8 @@ switch $level {
         read_rtl -top noc_tile {*}$sources
     }
     carnelian_noc {
+        # the SRAM's typical view comes after the cells, whose library sets the units
+        read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
         read_rtl -top carnelian_noc -blackbox noc_tile {*}$sources
     }
     default {
