@@ -3,46 +3,50 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build
-STAMPS := $(BUILD)/stamps
-STAMP := sh scripts/content_stamp.sh
 THREADS ?= 4
 
-RTL_PACKAGE := rtl/noc_pkg.sv
-TILE_RTL := $(RTL_PACKAGE) rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv \
-	$(filter-out rtl/noc_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv, \
-	rtl/noc_tile.sv $(wildcard rtl/tile_*.sv))
-BLOCK_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv))
-BENCH := $(wildcard tb/*.sv)
-
-.PHONY: all test ci bench signoff signoff-tile signoff-block early checks clean-stamps
-
-all: place
-
-# content stamps: a stage reruns when the content of its inputs changes
-.PHONY: FORCE
-FORCE:
-
-$(STAMPS)/%.inputs: FORCE
-	@$(STAMP) $@ $(STAMP_INPUTS_$*)
-
-STAMP_INPUTS_tile_rtl = $(TILE_RTL)
-STAMP_INPUTS_block_rtl = $(BLOCK_RTL)
-STAMP_INPUTS_bench = $(BLOCK_RTL) $(BENCH)
+all: noc_tile-gds carnelian_noc-place
 
 -include tools/tools.mk
 -include flow/noc_tile.mk
 -include flow/carnelian_noc.mk
 -include model/model.mk
+
+BLOCK_CI_STAGE ?= carnelian_noc-place
+BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
 -include scripts/checks.mk
 
-# fast checks of the sources, at both levels
+# checks of the sources at both levels: lock, design, testbench and mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+CI := $(BUILD)/ci
+
 bench:
-	signoff run signoff/noc_tile.toml --only lock,design,bench --out $(BUILD)/signoff-bench/noc_tile
-	signoff run signoff/carnelian_noc.toml --only lock,design,bench --out $(BUILD)/signoff-bench/carnelian_noc
+	signoff run signoff/noc_tile.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI)/sources/noc_tile
+	signoff run signoff/carnelian_noc.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(CI)/sources/carnelian_noc
+
+# the tile at full size through GDS, its gate, its early constraints check and its equivalence
+ci-tile: noc_tile-gds
+	$(MAKE) --no-print-directory flow-gate-tile
+	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/placed.def -j $(THREADS) --out $(CI)/early/noc_tile
+	$(MAKE) --no-print-directory noc_tile-equivalence
+
+# the block at full size as far as its flow goes
+ci-block: ci-tile
+	$(MAKE) --no-print-directory $(BLOCK_CI_STAGE)
+	$(MAKE) --no-print-directory flow-gate-block
+	signoff run signoff/carnelian_noc.toml --early $(BLOCK_CI_DEF) -j $(THREADS) --out $(CI)/early/carnelian_noc
+
+# the project's own checks and their self-tests
+ci-checks: ci-block
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory flow-gate-selftest
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest check-reset-x-netlist
+	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest
 
 # what continuous integration runs on every landing
 test: ci
-ci: bench ci-flow
+ci: bench ci-tile ci-block ci-checks
+	@echo "ci: every step passed"
 
 # the whole sign-off, one level at a time
 signoff: signoff-tile signoff-block
@@ -51,5 +55,3 @@ signoff-tile:
 signoff-block: signoff-tile
 	signoff run signoff/carnelian_noc.toml -j $(THREADS)
 
-clean-stamps:
-	rm -rf $(STAMPS)
