@@ -113,3 +113,4 @@ check-reset-x-netlist:
 	grep '^reset X check' $(CHECKS)/reset/netlist.log || true; \
 	grep -q '^reset X check: PASS' $(CHECKS)/reset/netlist.log && [ -z "$$status" ]
 -include scripts/flow_gate.mk
+-include scripts/handoff.mk

@@ -1,0 +1,1 @@
+set netlists [list $out/noc_tile.v]
