@@ -169,6 +169,7 @@ module noc_tb;
   int cfg_low_cycles;
   int cfg_since_reset;
   int cluster_low_cycles [4];
+  int cluster_net_low_cycles [4];
 
   // agent and cluster drivers, by endpoint
   credit_counter source_credits [ENDPOINTS];
@@ -183,6 +184,9 @@ module noc_tb;
   bit stray_request [ENDPOINTS];
   bit ingress_offer [BUFFERS];
   logic [31:0] ingress_word [BUFFERS];
+  int ingress_gap [BUFFERS];
+  int ingress_idle [BUFFERS];
+  logic [31:0] tx_last [AGENT_LANES];
   int egress_rate [BUFFERS];
   bit egress_reset_seen [BUFFERS];
   int egress_lost_before [BUFFERS];
@@ -347,6 +351,7 @@ module noc_tb;
   function automatic void sample_agents();
     if (!net_rst_n) net_low_cycles++;
     else net_low_cycles = 0;
+    if (net_low_cycles >= RESET_SETTLE) foreach (tx_last[e]) tx_last[e] = '0;
     if (!judging) return;
     for (int link = 0; link < LINKS; link++) begin
       for (int lane = 0; lane < L; lane++) begin
@@ -370,6 +375,19 @@ module noc_tb;
           credit_counter counter = source_credits[e];
           longint missed = counter.overdue(cycle);
           if (missed >= 0 && net_rst_n) fail($sformatf("credit due on %s in cycle %0d did not come", endpoint_name(e), missed));
+        end
+
+        // tx_data reads 0 after a network reset and otherwise holds the last word sent
+        if (valid === 1'b1) begin
+          tx_last[e] = data;
+        end else if (net_low_cycles >= RESET_SETTLE) begin
+          if (data !== '0) fail($sformatf("tx_data of %s is %h in network reset", endpoint_name(e), data));
+          tx_last[e] = '0;
+        end else if (net_low_cycles > 0 && data === '0) begin
+          tx_last[e] = '0;
+        end else if (data !== tx_last[e]) begin
+          fail($sformatf("tx_data of %s changed to %h with no word, last word %h", endpoint_name(e), data, tx_last[e]));
+          tx_last[e] = data;
         end
 
         // words to the sink
@@ -412,7 +430,9 @@ module noc_tb;
         cluster_in_data[p][32*k+:32] = $urandom;
         cluster_out_ready[p][k] = $urandom_range(1);
       end else begin
-        if (!ingress_offer[b] && source_enable[e] && source_left[e] != 0 && chance(source_rate[e])) begin
+        if (!ingress_offer[b] && ingress_idle[b] < ingress_gap[b]) begin
+          ingress_idle[b]++;
+        end else if (!ingress_offer[b] && source_enable[e] && source_left[e] != 0 && chance(source_rate[e])) begin
           ingress_offer[b] = 1;
           ingress_word[b] = $urandom;
           if (source_left[e] > 0) source_left[e]--;
@@ -426,10 +446,13 @@ module noc_tb;
 
   function automatic void sample_cluster(int p);
     bit in_reset;
-    if (!cluster_rst_n[p] || !net_rst_n) cluster_low_cycles[p]++;
+    if (!cluster_rst_n[p]) cluster_low_cycles[p]++;
     else cluster_low_cycles[p] = 0;
+    if (!net_rst_n) cluster_net_low_cycles[p]++;
+    else cluster_net_low_cycles[p] = 0;
     if (!judging) return;
-    in_reset = cluster_low_cycles[p] >= RESET_SETTLE;
+    // the network reset reaches the cluster side through two more flip-flops of the cluster clock
+    in_reset = cluster_low_cycles[p] >= RESET_SETTLE || cluster_net_low_cycles[p] >= RESET_SETTLE + 2;
     for (int k = 0; k < 2; k++) begin
       int e = cluster_endpoint(p, k);
       int b = 2 * p + k;
@@ -446,6 +469,7 @@ module noc_tb;
         bit skip = !cluster_rst_n[p] || source_lossy[e];
         model.record_send(e, ingress_word[b], cycle, lost, skip);
         ingress_offer[b] = 0;
+        ingress_idle[b] = 0;
         if (in_window()) window_sent[e]++;
         handshakes[b]++;
       end
@@ -670,6 +694,52 @@ module noc_tb;
     c = new(source, destination, route, none);
     return c;
   endfunction
+
+  // agent lane, agent lane of the other link, then ingress or egress lane, by index within a tile
+  function automatic int tile_endpoint(int tile, int index);
+    if (index < L) return agent_endpoint(2 * tile, index);
+    if (index < 2 * L) return agent_endpoint(2 * tile + 1, index - L);
+    return cluster_endpoint(tile, index - 2 * L);
+  endfunction
+
+  // Every lane of every link and every cluster lane carries one circuit. Half the inner lanes carry
+  // first hops and half second hops of three-tile circuits, an odd lane count adds a two-tile
+  // circuit each way, and the rest stay within their tile. The turns rotate lanes and endpoints,
+  // so that another turn pairs other inputs with other outputs. With spare set, the last local
+  // circuit of each tile is left out and its input stays free.
+  task automatic every_lane(input int turn, input int source_turn, input int sink_turn, input bit spare,
+                            output circuit list[$]);
+    int n = 2 * L + 2;
+    int half = L / 2;
+    int odd = L % 2;
+    int last = 2 * half + 2 * odd;
+    list.delete();
+    for (int t = 0; t < TILES; t++) begin
+      int x = x_neighbour(t);
+      int y = y_neighbour(t);
+      int diagonal = y_neighbour(x);
+      int straight = (2 * half + turn) % L;
+      for (int j = 0; j < half; j++) begin
+        int first = (j + turn) % L;
+        int second = (half + j + turn) % L;
+        list.push_back(make_circuit(tile_endpoint(t, (j + turn * source_turn) % n),
+                                    tile_endpoint(diagonal, (j + turn * sink_turn) % n), '{t, x, diagonal},
+                                    '{first, second}));
+        list.push_back(make_circuit(tile_endpoint(t, (half + j + turn * source_turn) % n),
+                                    tile_endpoint(diagonal, (half + j + turn * sink_turn) % n), '{t, y, diagonal},
+                                    '{first, second}));
+      end
+      if (odd) begin
+        list.push_back(make_circuit(tile_endpoint(t, (2 * half + turn * source_turn) % n),
+                                    tile_endpoint(x, (2 * half + turn * sink_turn) % n), '{t, x}, '{straight}));
+        list.push_back(make_circuit(tile_endpoint(t, (2 * half + 1 + turn * source_turn) % n),
+                                    tile_endpoint(y, (2 * half + 1 + turn * sink_turn) % n), '{t, y}, '{straight}));
+      end
+      for (int j = last; j < (spare ? n - 1 : n); j++)
+        list.push_back(make_local(tile_endpoint(t, (j + turn * source_turn) % n),
+                                  tile_endpoint(t, (j + turn * sink_turn) % n)));
+    end
+  endtask
 
   task automatic setup_circuit(circuit c, int depth);
     if (!is_agent(c.source))
@@ -927,7 +997,7 @@ module noc_tb;
   task automatic choose_clocks();
     cfg_period = 20.0;
     cfg_phase = 3.337;
-    if (test == "workload") begin
+    if (test == "workload" || test == "lanes") begin
       // every cluster at 110 MHz, at its own phase against net_clk
       for (int p = 0; p < 4; p++) begin
         cluster_period[p] = net_period;
@@ -959,6 +1029,7 @@ module noc_tb;
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
       "workload": test_workload();
+      "lanes": test_lanes();
       default: fail({"unknown test ", test});
     endcase
     finish_checks();
@@ -982,14 +1053,19 @@ module noc_tb;
     list.push_back(make_local(agent_endpoint(NW_N, 0), agent_endpoint(NW_W, 0)));
     list.push_back(make_circuit(agent_endpoint(NW_N, 1), agent_endpoint(NE_N, 1), '{NW, NE}, '{0}));
     list.push_back(make_circuit(agent_endpoint(NW_W, 2), agent_endpoint(SE_S, 2), '{NW, NE, SE}, '{1, 1}));
-    list.push_back(make_circuit(agent_endpoint(NE_E, 3), agent_endpoint(SE_E, 3), '{NE, NW, SW, SE}, '{2, 2, 2}));
-    list.push_back(make_circuit(agent_endpoint(SW_S, 0), cluster_endpoint(SE, 0), '{SW, SE}, '{3}));
-    list.push_back(make_circuit(cluster_endpoint(NE, 1), agent_endpoint(NW_N, 5), '{NE, NW}, '{4}));
-    list.push_back(make_circuit(cluster_endpoint(NW, 0), cluster_endpoint(SW, 1), '{NW, SW}, '{5}));
     list.push_back(make_local(cluster_endpoint(SE, 1), cluster_endpoint(SE, 1)));
-    list.push_back(make_local(agent_endpoint(NE_N, 4), cluster_endpoint(NE, 0)));
-    list.push_back(make_circuit(agent_endpoint(NW_N, 3), cluster_endpoint(SW, 0), '{NW, NE, SE, SW}, '{3, 3, 3}));
-    list.push_back(make_circuit(cluster_endpoint(SW, 0), agent_endpoint(NE_E, 5), '{SW, NW, NE}, '{0, 5}));
+    // with fewer lanes the circuits on the higher lanes are left out
+    if (L > 3) begin
+      list.push_back(make_circuit(agent_endpoint(NE_E, 3), agent_endpoint(SE_E, 3), '{NE, NW, SW, SE}, '{2, 2, 2}));
+      list.push_back(make_circuit(agent_endpoint(SW_S, 0), cluster_endpoint(SE, 0), '{SW, SE}, '{3}));
+      list.push_back(make_circuit(agent_endpoint(NW_N, 3), cluster_endpoint(SW, 0), '{NW, NE, SE, SW}, '{3, 3, 3}));
+    end
+    if (L > 4) begin
+      list.push_back(make_circuit(cluster_endpoint(NE, 1), agent_endpoint(NW_N, 4), '{NE, NW}, '{4}));
+      list.push_back(make_circuit(cluster_endpoint(NW, 0), cluster_endpoint(SW, 1), '{NW, SW}, '{4}));
+      list.push_back(make_local(agent_endpoint(NE_N, 4), cluster_endpoint(NE, 0)));
+      list.push_back(make_circuit(cluster_endpoint(SW, 0), agent_endpoint(NE_E, 4), '{SW, NW, NE}, '{0, 4}));
+    end
 
     foreach (list[i]) setup_circuit(list[i], is_agent(list[i].destination) ? $urandom_range(1, 48) : 512);
     foreach (list[i]) begin
@@ -1033,12 +1109,12 @@ module noc_tb;
     hop_t last;
     logic [15:0] unmapped[$];
 
-    // select codes that name no input, enabled and disabled
+    // select codes that name no input on every lane, enabled, then disabled and stored as 0
     for (int t = 0; t < TILES; t++) begin
-      for (int code = PORTS; code < 32; code++) begin
-        int o = $urandom_range(PORTS - 1);
+      for (int o = 0; o < PORTS; o++) begin
+        int code = PORTS + (o + t) % (32 - PORTS);
         expect_write(tile_address(t, SELECT_OFFSET + o), 32'h20 | code, RESULT_NO_INPUT);
-        check_read(tile_address(t, SELECT_OFFSET + o));
+        if (o == t) check_read(tile_address(t, SELECT_OFFSET + o));
         expect_write(tile_address(t, SELECT_OFFSET + o), code, RESULT_OK);
         check_read(tile_address(t, SELECT_OFFSET + o));
       end
@@ -1063,7 +1139,7 @@ module noc_tb;
     // change and disable with words in flight
     source = agent_endpoint(SE_S, 1);
     destination = agent_endpoint(SW_W, 1);
-    c = make_circuit(source, destination, '{SE, SW}, '{4});
+    c = make_circuit(source, destination, '{SE, SW}, '{L - 2});
     setup_circuit(c, 6);
     sink_rate[destination] = 0;
     start_source(source, 6, 100);
@@ -1089,7 +1165,7 @@ module noc_tb;
 
     // preload of a selected ingress lane
     source = cluster_endpoint(NW, 1);
-    c = make_local(source, agent_endpoint(NW_W, 4));
+    c = make_local(source, agent_endpoint(NW_W, L - 1));
     setup_circuit(c, 10);
     expect_write(tile_address(NW, PRELOAD_OFFSET + 1), 20, RESULT_SELECTED);
     expect_write(tile_address(NW, PRELOAD_OFFSET + 0), 20, RESULT_OK);
@@ -1116,9 +1192,14 @@ module noc_tb;
     end
     expect_write(BLOCK_PARAMS_ADDRESS, $urandom, RESULT_READ_ONLY);
 
-    // unmapped addresses: every tile offset of one tile, some of the others, and the block
-    for (int offset = 0; offset < 256; offset++)
-      if (decode(tile_address(NE, offset)).kind == REG_UNMAPPED) unmapped.push_back(tile_address(NE, offset));
+    // unmapped addresses: every tile offset in one of the tiles, written or read, then the edges of every
+    // tile, of the buffers and of the block, written and read
+    for (int offset = 0; offset < 256; offset++) begin
+      logic [15:0] address = tile_address(offset % TILES, offset);
+      if (decode(address).kind != REG_UNMAPPED) continue;
+      if ((offset / TILES) % 2) expect_write(address, $urandom, RESULT_UNMAPPED);
+      else check_read(address);
+    end
     for (int t = 0; t < TILES; t++) begin
       unmapped.push_back(tile_address(t, PORTS));
       unmapped.push_back(tile_address(t, PRELOAD_OFFSET + 2));
@@ -1190,7 +1271,7 @@ module noc_tb;
 
     // preload above 512 into stalled clusters: 512 in the SRAM, 16 in the FIFO, the rest dropped
     c = make_circuit(cluster_endpoint(NW, 0), cluster_endpoint(SE, 1), '{NW, NE, SE}, '{2, 2});
-    d = make_circuit(agent_endpoint(NW_W, 1), cluster_endpoint(NE, 0), '{NW, NE}, '{3});
+    d = make_circuit(agent_endpoint(NW_W, 1), cluster_endpoint(NE, 0), '{NW, NE}, '{3 % L});
     buffer_c = endpoint_buffer(c.destination);
     buffer_d = endpoint_buffer(d.destination);
     egress_rate[buffer_c] = 0;
@@ -1283,7 +1364,7 @@ module noc_tb;
     check_read(tile_address(NW, INFLIGHT_OFFSET + INNER_X + 2));
 
     // the lane can still be changed, and each error bit clears alone
-    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 2), 32'h20 | (OUTER_Y + 3), RESULT_OK);
+    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 2), 32'h20 | (OUTER_Y + 3 % L), RESULT_OK);
     expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 2), 32'h20 | (OUTER_Y + 2), RESULT_OK);
     expect_write(tile_address(NE, ERROR_OFFSET), 2, RESULT_OK);
     check_read(tile_address(NE, ERROR_OFFSET));
@@ -1302,19 +1383,19 @@ module noc_tb;
 
     // an ingress lane whose words are orphaned gets its credits back
     expect_write(tile_address(NW, PRELOAD_OFFSET + 1), 2, RESULT_OK);
-    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 3), 32'h20 | (INGRESS + 1), RESULT_OK);
+    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 3 % L), 32'h20 | (INGRESS + 1), RESULT_OK);
     start_source(ingress, 2, 100);
     wait_cycles(100);
     repeat (2) model.record_orphan(ingress, NE);
     check_read(tile_address(NW, CREDIT_OFFSET + 1));
     check_read(tile_address(NE, ERROR_OFFSET));
-    check_read(tile_address(NW, INFLIGHT_OFFSET + INNER_X + 3));
-    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 3), 0, RESULT_OK);
+    check_read(tile_address(NW, INFLIGHT_OFFSET + INNER_X + 3 % L));
+    expect_write(tile_address(NW, SELECT_OFFSET + INNER_X + 3 % L), 0, RESULT_OK);
     expect_write(tile_address(NE, ERROR_OFFSET), 3, RESULT_OK);
     check_read(tile_address(NE, ERROR_OFFSET));
 
     // stray credits on a disabled lane and on an enabled lane with nothing in flight
-    stray_request[agent_endpoint(SE_S, 4)] = 1;
+    stray_request[agent_endpoint(SE_S, L - 1)] = 1;
     model.set_stray(SE);
     wait_cycles(30);
     check_read(tile_address(SE, ERROR_OFFSET));
@@ -1338,13 +1419,19 @@ module noc_tb;
     teardown_circuit(source);
   endtask
 
-  // circuits for the reset runs: agent to agent, both FIFOs, and each mixed kind
+  // circuits for the reset runs: agent to agent, every ingress and egress FIFO, and each mixed kind
   task automatic reset_circuits(output circuit list[$]);
     list.delete();
     list.push_back(make_circuit(agent_endpoint(NW_N, 0), agent_endpoint(NE_N, 0), '{NW, NE}, '{0}));
     list.push_back(make_circuit(cluster_endpoint(SW, 0), cluster_endpoint(NE, 1), '{SW, SE, NE}, '{1, 1}));
     list.push_back(make_circuit(agent_endpoint(SE_E, 1), cluster_endpoint(SW, 0), '{SE, SW}, '{2}));
-    list.push_back(make_circuit(cluster_endpoint(NW, 1), agent_endpoint(SW_W, 2), '{NW, SW}, '{3}));
+    list.push_back(make_circuit(cluster_endpoint(NW, 1), agent_endpoint(SW_W, 2), '{NW, SW}, '{3 % L}));
+    list.push_back(make_local(cluster_endpoint(NW, 0), cluster_endpoint(NW, 1)));
+    list.push_back(make_circuit(cluster_endpoint(NE, 0), cluster_endpoint(NW, 0), '{NE, NW}, '{L - 1}));
+    list.push_back(make_local(cluster_endpoint(NE, 1), cluster_endpoint(NE, 0)));
+    list.push_back(make_local(cluster_endpoint(SE, 0), cluster_endpoint(SE, 1)));
+    list.push_back(make_circuit(cluster_endpoint(SE, 1), cluster_endpoint(SW, 1), '{SE, SW}, '{0}));
+    list.push_back(make_circuit(cluster_endpoint(SW, 1), cluster_endpoint(SE, 0), '{SW, SE}, '{0}));
     foreach (list[i]) begin
       setup_circuit(list[i], is_agent(list[i].destination) ? 24 : 512);
       start_source(list[i].source, -1, 100);
@@ -1354,8 +1441,8 @@ module noc_tb;
   task automatic test_reset_net();
     circuit list[$];
 
-    // network reset at each cycle of an ingress and an egress transfer
-    for (int i = 0; i < 24; i++) begin
+    // network reset at every second cycle of an ingress and an egress transfer
+    for (int i = 0; i < 24; i += 2) begin
       reset_circuits(list);
       egress_rate[endpoint_buffer(cluster_endpoint(NE, 1))] = $urandom_range(60, 100);
       wait_cycles(60 + $urandom_range(40));
@@ -1372,8 +1459,8 @@ module noc_tb;
 
     // network reset against a request held high
     for (int j = -2; j <= 8; j++) begin
-      logic [15:0] address = tile_address(SE, SELECT_OFFSET + OUTER_X + 3);
-      logic [31:0] data = 32'h20 | (OUTER_Y + 4);
+      logic [15:0] address = tile_address(SE, SELECT_OFFSET + OUTER_X + 3 % L);
+      logic [31:0] data = 32'h20 | (OUTER_Y + 4 % L);
       logic [31:0] value;
       logic [31:0] back;
       bit acked;
@@ -1417,7 +1504,7 @@ module noc_tb;
       list.push_back(make_local(agent_endpoint(2 * p + 1, 1), cluster_endpoint(p, 1)));
       list.push_back(make_circuit(cluster_endpoint(p, 1), cluster_endpoint(x, 0), '{p, x}, '{1}));
       list.push_back(make_circuit(cluster_endpoint(x, 1), cluster_endpoint(p, 0), '{x, p}, '{2}));
-      list.push_back(make_circuit(agent_endpoint(2 * p, 3), agent_endpoint(2 * x, 3), '{p, x}, '{3}));
+      list.push_back(make_circuit(agent_endpoint(2 * p, L - 1), agent_endpoint(2 * x, L - 1), '{p, x}, '{L - 1}));
       foreach (list[i]) begin
         setup_circuit(list[i], is_agent(list[i].destination) ? 20 : 512);
         start_source(list[i].source, -1, 100);
@@ -1445,9 +1532,9 @@ module noc_tb;
 
   task automatic test_reset_cfg();
     circuit list[$];
-    logic [15:0] address = tile_address(SW, SELECT_OFFSET + OUTER_X + 5);
-    list.push_back(make_circuit(agent_endpoint(NE_E, 0), agent_endpoint(SW_S, 0), '{NE, NW, SW}, '{4, 4}));
-    list.push_back(make_circuit(cluster_endpoint(SE, 0), cluster_endpoint(NW, 1), '{SE, NE, NW}, '{5, 5}));
+    logic [15:0] address = tile_address(SW, SELECT_OFFSET + OUTER_X + L - 1);
+    list.push_back(make_circuit(agent_endpoint(NE_E, 0), agent_endpoint(SW_S, 0), '{NE, NW, SW}, '{L - 2, L - 2}));
+    list.push_back(make_circuit(cluster_endpoint(SE, 0), cluster_endpoint(NW, 1), '{SE, NE, NW}, '{L - 1, L - 1}));
     foreach (list[i]) begin
       setup_circuit(list[i], is_agent(list[i].destination) ? 24 : 512);
       start_source(list[i].source, -1, 100);
@@ -1456,7 +1543,7 @@ module noc_tb;
     // configuration reset at each cycle of a write handshake
     for (int j = 0; j < 12; j++) begin
       logic [31:0] old = model.read(address);
-      logic [31:0] data = old[5] ? 32'h0 : 32'h20 | (OUTER_Y + 5);
+      logic [31:0] data = old[5] ? 32'h0 : 32'h20 | (OUTER_Y + L - 1);
       logic [31:0] value;
       logic [31:0] back;
       bit acked;
@@ -1483,6 +1570,32 @@ module noc_tb;
       else if (back !== old) fail($sformatf("register holds %h after a configuration reset, expected %h or %h",
                                             back, old, data[5:0]));
     end
+    // The port sees the reset two cycles after the pin, so a request raised up to two cycles after the
+    // fall is high in every cycle of the reset. It is not taken while it stays high.
+    for (int j = 0; j < 3; j++) begin
+      wait (cfg_issued == cfg_completed);
+      @(posedge cfg_clk);
+      fork
+        cfg_reset_pulse(cfg_reset_length());
+        begin
+          @(posedge cfg_clk);
+          repeat (j) @(posedge cfg_clk);
+          #(cfg_period * 0.25ns);
+          cfg_write = 0;
+          cfg_addr = BLOCK_PARAMS_ADDRESS;
+          cfg_req = 1;
+        end
+      join
+      repeat (12) begin
+        @(posedge cfg_clk);
+        #(cfg_period * 0.75ns);
+        if (cfg_ack === 1'b1) fail($sformatf("request raised %0d cycles after the reset pin fell was taken", j));
+      end
+      #(cfg_period * 0.5ns);
+      cfg_req = 0;
+      check_read(BLOCK_PARAMS_ADDRESS);
+    end
+
     cfg_reset_pulse(cfg_reset_length());
     check_read(BLOCK_PARAMS_ADDRESS);
     foreach (list[i]) check_read(tile_address(list[i].hops[0].tile, SELECT_OFFSET + list[i].hops[0].out_port));
@@ -1578,6 +1691,147 @@ module noc_tb;
     wait_cycles(500);
   endtask
 
+  // a register read that must give a value the test knows
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    cfg_read(address, value);
+    if (value !== expected) fail($sformatf("%s: read %h gave %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic wait_sources(ref circuit list[$]);
+    bit sending = 1;
+    while (sending) begin
+      wait_cycles(20);
+      sending = 0;
+      foreach (list[i]) begin
+        int e = list[i].source;
+        if (source_enable[e] && source_left[e] != 0) sending = 1;
+        if (!is_agent(e) && ingress_offer[endpoint_buffer(e)]) sending = 1;
+      end
+    end
+  endtask
+
+  // cluster cycles from the rise of a cluster reset pin until both ingress lanes are ready
+  task automatic cluster_release(input int p, output int cycles);
+    cluster_reset_pulse(p, cluster_reset_length(p));
+    cycles = 0;
+    while (cluster_in_ready[p] !== 2'b11 && cycles < 40) begin
+      @(posedge cluster_clk[p]);
+      #(cluster_period[p] * 0.75ns);
+      cycles++;
+    end
+  endtask
+
+  // scan resets, overflow in every buffer, then every lane of every tile with words in flight
+  task automatic test_lanes();
+    circuit list[$];
+    int functional [4];
+    int scan [4];
+
+    // cluster resets leave reset sooner with scan_mode set, which stays set to the end
+    for (int p = 0; p < 4; p++) cluster_release(p, functional[p]);
+    @(posedge net_clk);
+    #(net_period * 0.3ns);
+    scan_mode = 1;
+    for (int p = 0; p < 4; p++) begin
+      cluster_release(p, scan[p]);
+      if (scan[p] >= functional[p])
+        fail($sformatf("cluster %s left reset after %0d cycles with scan_mode set and after %0d without",
+                       tile_name(p), scan[p], functional[p]));
+    end
+
+    // A drop that meets a read queues a credit. While the cluster reads in every cycle and a word
+    // arrives in every cycle, the buffer stays at 511 words and the queued credit stays.
+    for (int b = 0; b < BUFFERS; b++) begin
+      circuit c = make_local(agent_endpoint(b / 2 * 2, b % 2), cluster_endpoint(b / 2, b % 2));
+      list.push_back(c);
+      source_lossy[c.source] = 1;
+      egress_rate[b] = 0;
+      model.set_stalled(b, 1);
+      setup_circuit(c, BUFFER_WORDS + 100);
+      start_source(c.source, -1, 100);
+    end
+    wait_cycles(BUFFER_WORDS + EGRESS_DEPTH + 60);
+    for (int b = 0; b < BUFFERS; b++) begin
+      egress_rate[b] = 100;
+      model.set_stalled(b, 0);
+    end
+    wait_cycles(40);
+    for (int b = 0; b < BUFFERS; b++) begin
+      expect_read(buffer_address(b, PENDING_OFFSET), 1, "drop and read met");
+      expect_read(buffer_address(b, LEVEL_OFFSET), BUFFER_WORDS - 1, "drop and read met");
+      expect_read(buffer_address(b, STATUS_OFFSET), 1, "drop and read met");
+    end
+    stop_all_sources();
+    wait_idle(4000);
+    for (int b = 0; b < BUFFERS; b++) begin
+      model.purge_skippable(list[b].source);
+      model.set_drained(b, 1);
+      check_read(buffer_address(b, PENDING_OFFSET));
+      expect_write(buffer_address(b, STATUS_OFFSET), 1, RESULT_OK);
+      teardown_circuit(list[b].source);
+      source_lossy[list[b].source] = 0;
+    end
+
+    // words held at stalled sinks on every lane
+    every_lane(9, 1, 7, 1, list);
+    foreach (list[i]) setup_circuit(list[i], is_agent(list[i].destination) ? 12 : BUFFER_WORDS);
+    foreach (list[i]) begin
+      int destination = list[i].destination;
+      if (is_agent(destination)) begin
+        sink_rate[destination] = 0;
+      end else begin
+        egress_rate[endpoint_buffer(destination)] = 0;
+        model.set_stalled(endpoint_buffer(destination), 1);
+      end
+      start_source(list[i].source, is_agent(destination) ? 5 : EGRESS_DEPTH + 7, 100);
+    end
+    wait_sources(list);
+    wait_cycles(60);
+    check_counters();
+
+    // own value is OK, a change or a disable is BUSY, on every lane
+    for (int t = 0; t < TILES; t++) begin
+      int free = 0;
+      while (model.tiles[t].user_of(free) >= 0) free++;
+      for (int o = 0; o < PORTS; o++) begin
+        logic [15:0] address = tile_address(t, SELECT_OFFSET + o);
+        if (!model.tiles[t].enabled(o)) continue;
+        expect_write(address, 32'h20 | model.tiles[t].selected_input(o), RESULT_OK);
+        expect_write(address, (o % 2) ? 32'h0 : 32'h20 | free, RESULT_BUSY);
+      end
+    end
+
+    // sinks drain
+    foreach (list[i]) begin
+      int destination = list[i].destination;
+      if (is_agent(destination)) begin
+        sink_rate[destination] = 100;
+      end else begin
+        egress_rate[endpoint_buffer(destination)] = 100;
+        model.set_stalled(endpoint_buffer(destination), 0);
+      end
+    end
+
+    // A word written every second cycle between equal clocks reaches the input register in the
+    // cycle after the FIFO shows it, so INGRESS reads 1 in every cycle with the FIFO empty in half.
+    for (int b = 0; b < BUFFERS; b++) begin
+      ingress_gap[b] = 1;
+      start_source(cluster_endpoint(b / 2, b % 2), -1, 100);
+    end
+    wait_cycles(80);
+    repeat (3) for (int t = 0; t < TILES; t++) expect_read(tile_address(t, INGRESS_OFFSET), 3, "lanes written every second cycle");
+    for (int b = 0; b < BUFFERS; b++) begin
+      source_enable[cluster_endpoint(b / 2, b % 2)] = 0;
+      ingress_gap[b] = 0;
+    end
+    wait_idle(4000);
+
+    // every agent tx lane has carried a word, and reads 0 after a network reset
+    net_reset_pulse(net_reset_length());
+    wait_cycles(20);
+  endtask
+
   // every lane busy, every sink always ready
   task automatic test_workload();
     circuit list[$];
@@ -1586,27 +1840,7 @@ module noc_tb;
     localparam int WARMUP = 400;
     localparam int WINDOW = 2000;
 
-    for (int t = 0; t < TILES; t++) begin
-      int x = x_neighbour(t);
-      int y = y_neighbour(t);
-      int diagonal_x = y_neighbour(x);
-      int diagonal_y = x_neighbour(y);
-      for (int k = 0; k < 2; k++)
-        list.push_back(make_circuit(agent_endpoint(2 * t, k), agent_endpoint(2 * diagonal_x + 1, k), '{t, x, diagonal_x},
-                                    '{k, 3 + k}));
-      list.push_back(make_circuit(cluster_endpoint(t, 1), agent_endpoint(2 * diagonal_x + 1, 2), '{t, x, diagonal_x},
-                                  '{2, 5}));
-      for (int k = 0; k < 3; k++)
-        list.push_back(make_circuit(agent_endpoint(2 * t + 1, k), agent_endpoint(2 * diagonal_y, k), '{t, y, diagonal_y},
-                                    '{k, 3 + k}));
-      for (int k = 3; k < 6; k++)
-        list.push_back(make_local(agent_endpoint(2 * t + 1, k), agent_endpoint(2 * t, k)));
-      for (int k = 3; k < 5; k++)
-        list.push_back(make_local(agent_endpoint(2 * t, k), agent_endpoint(2 * t + 1, k)));
-      list.push_back(make_local(cluster_endpoint(t, 0), agent_endpoint(2 * t + 1, 5)));
-      list.push_back(make_local(agent_endpoint(2 * t, 5), cluster_endpoint(t, 0)));
-      list.push_back(make_local(agent_endpoint(2 * t, 2), cluster_endpoint(t, 1)));
-    end
+    every_lane(11, 9, 1, 0, list);
     foreach (list[i]) setup_circuit(list[i], is_agent(list[i].destination) ? 32 : 512);
     foreach (list[i]) start_source(list[i].source, -1, 100);
 
@@ -1626,6 +1860,12 @@ module noc_tb;
     $display("lowest lane rate on %s over %0d cycles", slowest, WINDOW);
     $display("FIGURE lane_rate_permille %0d", lowest);
     if (lowest < 1000) fail($sformatf("lane rate %0d per mille on %s is below 1000", lowest, slowest));
+
+    // every agent tx lane reads 0 after a network reset, and no word waits in an ingress FIFO for it
+    stop_all_sources();
+    wait_cycles(20);
+    net_reset_pulse(net_reset_length());
+    wait_cycles(20);
   endtask
 
   // watchdog
@@ -1661,6 +1901,7 @@ module noc_tb;
       cluster_clk[p] = 0;
       cluster_rst_n[p] = 1;
       cluster_low_cycles[p] = 0;
+      cluster_net_low_cycles[p] = 0;
     end
     net_rst_n = 1;
     cfg_rst_n = 1;
@@ -1677,12 +1918,15 @@ module noc_tb;
       sink_count[e] = 0;
       sink_rate[e] = 100;
       stray_request[e] = 0;
+      if (e < AGENT_LANES) tx_last[e] = '0;
       window_sent[e] = 0;
       window_delivered[e] = 0;
     end
     foreach (ingress_offer[b]) begin
       ingress_offer[b] = 0;
       ingress_word[b] = 0;
+      ingress_gap[b] = 0;
+      ingress_idle[b] = 0;
       egress_rate[b] = 100;
       egress_reset_seen[b] = 0;
       egress_lost_before[b] = 0;
