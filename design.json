@@ -102,7 +102,8 @@
       "+test=reset_all",
       "+test=random_start",
       "+test=workload +seed=1",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },
