@@ -11,7 +11,9 @@ Testbench
 ---------
 
 The testbench holds the design once, as ``dut``, with ``LANES`` taken from the
-RTL package. It consists of four files.
+RTL package. Every run works at any lane count from 3 to 7. Circuits that need
+a lane beyond the last are left out of the paths run, and the other runs place
+their circuits on lanes counted from the last one. It consists of four files.
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +71,15 @@ The following checks are made in every run.
 * No output is unknown once the first reset has acted. From 6 cycles after a
   reset pin falls until it rises, ``tx_valid``, ``rx_credit``, ``in_ready``,
   ``out_valid``, ``cfg_ack`` and ``cfg_rdata`` are low in the domains that the
-  reset reaches.
+  reset reaches. A network reset is given 8 cluster cycles before ``in_ready``
+  and ``out_valid`` are judged, because it reaches the cluster side of a FIFO
+  through the network domain's synchronizer and registers and then through two
+  flip-flops of the cluster clock.
+* Agent ``tx_data`` is 0 from 6 cycles after ``net_rst_n`` falls until the
+  lane's first word, and otherwise holds the last word delivered on the lane.
 * At the end of every run all traffic drains, every agent source has all its
-  credits back, and ``INFLIGHT`` of all 104 output lanes, ``CREDIT``,
-  ``ERROR``, ``INGRESS``, ``LEVEL``, ``STATUS`` and ``PENDING`` match the
-  model.
+  credits back, and ``INFLIGHT`` of every output lane, ``CREDIT``, ``ERROR``,
+  ``INGRESS``, ``LEVEL``, ``STATUS`` and ``PENDING`` match the model.
 
 Words lost in a reset are accepted only where the specification allows them.
 A network reset may end any stream, but only as a tail, and nothing sent before
@@ -85,9 +91,13 @@ Clocks and reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``net_clk`` runs at the period given by ``+period_ns``. ``cfg_clk`` runs at
-50 MHz. In the workload runs every cluster clock runs at the period of
-``net_clk`` with a phase that differs per cluster and per seed. In the other
+50 MHz. In the workload and lanes runs every cluster clock runs at the period
+of ``net_clk`` with a phase that differs per cluster and per seed. In the other
 runs the cluster clocks run at 110, 93, 75 and 52 MHz.
+
+``scan_en`` is 0 in every run. ``scan_mode`` is 0 except in the second half of
+the lanes run, where it is set while every reset is high and stays set to the
+end of the run.
 
 Each reset in the reset runs is held low for exactly its minimum length: 160 ns
 for ``net_rst_n`` (8 cycles of ``cfg_clk``, the slowest clock), 8 cycles of the
@@ -104,22 +114,25 @@ Runs
    * - Plusargs
      - What the run checks
    * - ``+test=paths``
-     - Eleven circuits at once of one to four tiles: agent to agent, agent to
-       cluster, cluster to agent and cluster to cluster (within a tile and
-       across tiles). Random rates, sink depths from 1 to 48 and cluster read
-       rates. Then every sink is stalled and ``INFLIGHT`` is read on every hop,
-       with ``LEVEL``, ``CREDIT`` and ``INGRESS``.
+     - Up to eleven circuits at once of one to four tiles (four at
+       ``LANES = 3``, seven at 4): agent to agent, agent to cluster, cluster to
+       agent and cluster to cluster (within a tile and across tiles). Random
+       rates, sink depths from 1 to 48 and cluster read rates. Then every sink
+       is stalled and ``INFLIGHT`` is read on every hop, with ``LEVEL``,
+       ``CREDIT`` and ``INGRESS``.
    * - ``+test=config``
-     - Every select code from ``N`` to 31 with enable set in every tile
-       (``NO_INPUT``), and the same codes disabled (stored as 0). Conflicting
-       selects on every input of one tile and on a sample of the others.
+     - A select code from ``N`` to 31 with enable set on every output lane of
+       every tile (``NO_INPUT``), then the same code disabled and read back as
+       0, so that every code is used in every tile. Conflicting selects on
+       every input of one tile and on a sample of the others.
        Change and disable of a lane with words in flight on both hops of a
        circuit (``BUSY``), with ``CONFLICT`` and ``NO_INPUT`` judged ahead of
        ``BUSY``. Preload of a selected ingress lane (``SELECTED``). Writes to
-       every read-only register kind (``READ_ONLY``). Every unmapped offset of
-       one tile, unmapped offsets of every tile, of every stream buffer and of
-       the block (``UNMAPPED``, reads give 0). Upper half of tile writes set
-       to noise.
+       every read-only register kind (``READ_ONLY``). Every unmapped tile
+       offset in one of the four tiles, written or read by turns, then the
+       offsets just past each register group of every tile, unmapped offsets of
+       every stream buffer and of the block, written and read (``UNMAPPED``,
+       reads give 0). Upper half of tile writes set to noise.
    * - ``+test=teardown``
      - Teardown refused with words in flight, then torn down and the lanes
        re-used by an ingress lane and in the other direction. Preloads of 600
@@ -137,10 +150,11 @@ Runs
        flight set ``ERROR.stray`` and reach no source. Each error bit is
        cleared alone.
    * - ``+test=reset_net``
-     - Network reset in mid-traffic on four circuits, started in each of 24
-       consecutive cycles after an ingress handshake, so that it meets every
-       cycle of the ingress and egress transfers. Registers read in the first
-       ``cfg_clk`` cycle after the reset. Then a network reset during a write
+     - Network reset in mid-traffic on ten circuits that use every ingress and
+       every egress FIFO, started in every second cycle of the 24 after an
+       ingress handshake, so that it meets the ingress and egress transfers at
+       many points. Registers read in the first ``cfg_clk`` cycle after the
+       reset. Then a network reset during a write
        with ``cfg_req`` held high, at 11 offsets from two cycles before the
        request to 8 cycles after: one acknowledge, result ``OK`` or
        ``0xFFFFFFFF``, and the register at its reset value afterwards.
@@ -153,30 +167,73 @@ Runs
      - Configuration reset started at 12 offsets of a write handshake while
        traffic runs. The register read back in the first cycle after the
        reset holds the old or the new value, the new one if the write was
-       acknowledged.
+       acknowledged. Then a read request raised with the port idle in the
+       cycle of the pin's fall and in each of the two cycles after it, and
+       held high through the reset and 12 cycles more: it must not be
+       acknowledged, and the next request must be.
    * - ``+test=reset_all``
-     - All six resets overlapping in mid-traffic at random offsets, six times,
-       with the first access after them.
+     - All six resets overlapping in mid-traffic on the ten circuits of the
+       network reset run at random offsets, six times, with the first access
+       after them.
    * - ``+test=random_start``
      - Random values on every input, random configuration requests, then every
        reset at its minimum length. The block must come out of reset with
        clean outputs and every register at its reset value, then carry
        traffic.
    * - ``+test=workload +seed=1``, ``+test=workload +seed=2``
-     - The sustained workload, below.
+     - The sustained workload, below, then a network reset after which every
+       agent ``tx_data`` must read 0.
+   * - ``+test=lanes``
+     - Every tile and every lane with words in flight, below.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-Every lane is configured: all 48 agent ``rx`` lanes and all 8 ingress lanes are
-sources, all 48 agent ``tx`` lanes and all 8 egress lanes are destinations,
-and 24 of the 56 circuits cross three tiles over the inner links. Agent sinks
-have a depth of 32, stream buffer destinations a preload of 512, every sink is
-always ready and every source always sends. After 400 cycles of start-up the
+Every lane is configured: every agent ``rx`` lane and every ingress lane is a
+source, every agent ``tx`` lane and every egress lane is a destination. Half
+the lanes of each inner link carry the first hops and half the second hops of
+circuits that cross three tiles (24 of the 56 circuits at ``LANES = 6``). With
+an odd lane count the last inner lane of each link carries a circuit of two
+tiles, and the remaining circuits stay within their tile. The lanes and the
+endpoints are rotated against each other, and the lanes run uses another
+rotation, so that the two runs pair different inputs with each output lane for
+the credit return. Agent sinks have a depth of 32, stream buffer destinations
+a preload of 512, every sink is always ready and every source always sends. After 400 cycles of start-up the
 words sent and delivered on every circuit are counted over 2,000 cycles. The
 run prints ``FIGURE lane_rate_permille N``, the lowest rate of any lane in
 words per thousand ``net_clk`` cycles, and fails if N is below 1000. This run
 also gives the switching activity for power.
+
+Every lane with words in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes run takes the following steps in order.
+
+1. Each cluster reset in turn, with the number of cluster cycles from the
+   rise of the pin until both ``in_ready`` bits are high. ``scan_mode`` is then
+   set and the resets repeated. With the synchronizers passed by, each cluster
+   must leave reset in fewer cycles than before.
+2. One circuit from an agent into each of the 8 stream buffers, the agents
+   holding 612 credits and the clusters stalled, so that each buffer fills and
+   drops words. The clusters then read in every cycle while the agents send in
+   every cycle. The first read meets a drop and queues a credit, and the
+   buffer then stays at 511 words, so ``PENDING`` must read 1, ``LEVEL`` 511
+   and ``STATUS`` 1 in every buffer. All credits must come back once the
+   agents stop.
+3. Every lane configured as in the workload, with the last local circuit of
+   each tile left out so that one input of each tile is free. Every sink is
+   stalled and every source sends fewer words than its destination holds,
+   and ``INFLIGHT`` of every output lane, ``CREDIT``, ``INGRESS``, ``LEVEL``,
+   ``STATUS`` and ``PENDING`` are read against the model. Each ``CREDIT`` is
+   then between 0 and the preload.
+4. On every enabled output lane of every tile, a write of its own value must
+   give ``OK``, then a write that disables it or points it at the free input
+   must give ``BUSY``.
+5. The sinks drain while every cluster writes a word in every second cycle of
+   its clock. Between equal clocks such a word is moved into the input
+   register in the cycle after the FIFO shows it, so the lane holds a word in
+   every cycle and ``INGRESS`` must read 3 in every tile, three times each.
+6. A network reset, after which every agent ``tx_data`` must read 0.
 
 Not tested
 ----------
@@ -184,10 +241,25 @@ Not tested
 * An error event in the same cycle as the write that clears its bit, and a
   drop in the same cycle as a write to ``STATUS``. The cycle in which a tile
   judges a write cannot be placed from the ports.
-* A non-zero ``PENDING`` read. Drops and reads are made to meet in the
-  teardown run, but ``PENDING`` is read only at rest.
 * Cluster clocks faster than ``net_clk``, and ``cfg_clk`` below 50 MHz.
-* The scan chains and ``scan_mode``. Scan inputs are held at 0.
+* The scan chains and ``scan_en``. Scan inputs are held at 0. ``scan_mode`` is
+  set only in the lanes run, as described there.
+* The reset value of a tile's egress data register, of its inner ``tx_data``
+  and of a stream buffer's read register. The interface specification states
+  that ``cluster_<pos>_out_data`` is undefined while ``out_valid`` is low and
+  gives no reset value for the tile's ``egress_data`` or inner ``tx_data``.
+  None of these registers reaches a block output outside a valid word, so the
+  block's ports cannot show them.
+* A configuration request that rises during a configuration reset, after
+  ``cfg_req`` was low in an earlier cycle of it. The specification covers a
+  request high in every cycle of the reset and one that rises after it. The
+  held-request case takes the cycles of the reset as the port sees them, two
+  ``cfg_clk`` cycles behind the pin.
+* A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
+  before ``cfg_ack``. The handshake forbids it.
+* The credit return of every pairing of input and output lane in a tile. The
+  workload and lanes runs pair each output lane with two inputs, and the other
+  runs with a few more.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest
   may go, and a stale word from the FIFO that comes out before the first new
   word is not told apart from a word that was already past the FIFO.
