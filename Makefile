@@ -16,8 +16,8 @@ BLOCK_CI_STAGE ?= carnelian_noc-place
 BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
 -include scripts/checks.mk
 
-# checks of the sources at both levels: lock, design, testbench and mutants
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+# checks of the sources at both levels: lock, design, testbench, coverage and mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 CI := $(BUILD)/ci
 
 bench:

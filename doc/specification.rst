@@ -249,7 +249,8 @@ A middle SRAM is centred on the channel between the two tiles of its edge, with
 its read pins, read register and egress FIFO toward its owner's opening, and
 takes its write bus around its end. Egress lane 1 therefore runs up to 1.6 mm,
 registered at both ends. SRAMs keep R0, MX, MY or R180, and each SRAM's top edge
-lies 0.8 um above a multiple of 6.9 um.
+lies 0.8 um above a multiple of 6.9 um, moved away from the edge it faces so
+that it keeps at least 20 um from it.
 
 Each block edge has two openings between its SRAMs. Each opening carries one
 tile's outer link (340 pins), and the opening on the owner's side also carries

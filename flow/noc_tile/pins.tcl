@@ -185,3 +185,8 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "pins: [llength $unplaced] ports without a place, such as [lrange $unplaced 0 4]"
 }
+
+# The outputs drive the block's wires, and the block holds every net to a slew of 0.5 ns for its SRAMs. The port
+# buffers aim at 0.3 ns on the tile's own load, which leaves room for the block's wire, and the limit is written
+# into the flow's constraints for the later stages, where timing-driven placement would otherwise size them down.
+set_max_transition 0.3 [all_outputs]
