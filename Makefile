@@ -12,7 +12,7 @@ all: noc_tile-gds carnelian_noc-place
 -include flow/carnelian_noc.mk
 -include model/model.mk
 
-BLOCK_CI_STAGE ?= carnelian_noc-place
+BLOCK_CI_STAGE ?= carnelian_noc-gds
 BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
 -include scripts/checks.mk
 
