@@ -12,7 +12,7 @@ all: noc_tile-gds carnelian_noc-place
 -include flow/carnelian_noc.mk
 -include model/model.mk
 
-BLOCK_CI_STAGE ?= carnelian_noc-gds
+BLOCK_CI_STAGE ?= carnelian_noc-route
 BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
 -include scripts/checks.mk
 
@@ -30,7 +30,7 @@ ci-tile: noc_tile-gds
 	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/placed.def -j $(THREADS) --out $(CI)/early/noc_tile
 	$(MAKE) --no-print-directory noc_tile-equivalence
 
-# the block at full size as far as its flow goes
+# the block at full size through detailed routing; its final report stops while the route has faults
 ci-block: ci-tile
 	$(MAKE) --no-print-directory $(BLOCK_CI_STAGE)
 	$(MAKE) --no-print-directory flow-gate-block

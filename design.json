@@ -110,7 +110,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/noc_model.sv",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "noc_tile"
   ],
   "platform": "sky130hd",
   "flow": {

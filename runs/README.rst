@@ -108,3 +108,25 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 0.3225
      - Router tile routing at five lanes
+   * - carnelian_noc, five-lane tile, placed
+     -
+     - block
+     - placement
+     - +0.191
+     - 0.000
+     - not read
+     - not run
+     - not run
+     - 5.853
+     - Block, placed with the five-lane tile
+   * - carnelian_noc, five-lane tile, routed
+     -
+     - block
+     - sign-off, failed
+     - -0.153
+     - -0.211
+     - +0.059
+     - 11,981
+     - 3,763
+     - 5.853
+     - Block, first route and sign-off
