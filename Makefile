@@ -45,7 +45,7 @@ ci-checks: ci-block
 
 # what continuous integration runs on every landing
 test: ci
-ci: bench ci-tile ci-block ci-checks
+ci: ci-tile ci-block ci-checks bench
 	@echo "ci: every step passed"
 
 # the whole sign-off, one level at a time
