@@ -90,7 +90,9 @@ Size
 
 ``LANES`` was chosen from the first synthesis of each level, with flip-flops
 kept as written, and from the tile's routing. The block count excludes the
-tiles, which are black boxes at that level.
+tiles, which are black boxes at that level, and comes from a trial synthesis
+without the SRAM's timing view; the flow's synthesis with that view gives
+16,834 cells, so the total at 5 lanes is 89,746.
 
 .. list-table::
    :header-rows: 1
