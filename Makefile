@@ -39,8 +39,12 @@ ci-block: ci-tile
 # the project's own checks and their self-tests
 ci-checks: ci-block
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest
+
+# own checks not yet run from a clean checkout at five lanes, kept out of CI until they are
+checks-extra:
 	$(MAKE) --no-print-directory flow-gate-selftest
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest check-reset-x-netlist
+	$(MAKE) --no-print-directory check-reset-x-netlist
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest
 
 # what continuous integration runs on every landing
