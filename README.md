@@ -66,6 +66,7 @@ Verilator and the tools named in [tools/README.rst](tools/README.rst).
 | `make signoff` | the whole sign-off, tile first |
 | `make flat-timing clock-check` | flat timing and clock insertion and skew across both levels |
 | `make handoff pin-order` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and each edge's pin order |
+| `make checks-extra` | the flow gate's self-test, the reset check on netlists and the scan shift simulation, not yet run from a clean checkout at five lanes and so outside CI |
 | `make model` | the protocol models (outside CI) |
 
 Make `build/` a link to a folder of your own to keep results between
