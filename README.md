@@ -61,7 +61,7 @@ Verilator and the tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of continuous integration: both levels' flows through detailed routing, their gates and early constraint checks, the tile's equivalence, the own checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
+| `make test` | the test command of continuous integration: both levels' flows through detailed routing, their gates and early constraint checks, the tile's equivalence, the floorplan and reset checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
 | `make noc_tile-gds`, `make carnelian_noc-route` | the layout of each level |
 | `make signoff` | the whole sign-off, tile first |
 | `make flat-timing clock-check` | flat timing and clock insertion and skew across both levels |
