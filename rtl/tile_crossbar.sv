@@ -34,6 +34,8 @@ module tile_crossbar
   logic [PORTS-1:0]                       credit_stray;
   logic [PORTS-1:0]                       orphan;
   logic [PORTS-1:0]                       credit_return;
+  logic [PORTS-1:0][COUNT_WIDTH-1:0]      inflight_up;
+  logic [PORTS-1:0][COUNT_WIDTH-1:0]      inflight_down;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -109,13 +111,25 @@ module tile_crossbar
     end
   end
 
-  // words are counted from the output register, a cycle after the switch, to keep the adder off the mux path
+  // words are counted from the output register, a cycle after the switch, to keep the adder off the mux path;
+  // the count one up and one down are formed beside the zero test, which only selects between them
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      inflight_up[o] = inflight[o] + COUNT_WIDTH'(1);
+      inflight_down[o] = inflight[o] - COUNT_WIDTH'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= '0;
     end else begin
       for (int o = 0; o < PORTS; o++) begin
-        inflight[o] <= inflight[o] + COUNT_WIDTH'(tx_valid[o]) - COUNT_WIDTH'(credit_accepted[o]);
+        if (tx_valid[o] && !credit_accepted[o]) begin
+          inflight[o] <= inflight_up[o];
+        end else if (!tx_valid[o] && credit_accepted[o]) begin
+          inflight[o] <= inflight_down[o];
+        end
       end
     end
   end
