@@ -36,7 +36,7 @@ export PLACE_DENSITY = 0.40
 # may change any cell's footprint
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export MATCH_CELL_FOOTPRINT = 0
-export POST_GLOBAL_PLACE_TCL = flow/carnelian_noc/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/carnelian_noc/global_place_done.tcl
 export PRE_RESIZE_TCL = flow/carnelian_noc/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL = flow/carnelian_noc/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/carnelian_noc/place_repair.tcl

@@ -13,6 +13,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export HOLD_SLACK_MARGIN = 0.05
+# The flow's extraction read 0.09 ns more slack than the kit's maximum-RC rules on the configuration paths, so
+# timing is repaired to a margin of 0.2 ns at the slow corner.
+export SETUP_SLACK_MARGIN = 0.2
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/noc_tile/size.tcl
@@ -24,7 +27,7 @@ export MAX_ROUTING_LAYER = met4
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = flow/noc_tile/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/noc_tile/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = flow/noc_tile/padding.tcl
 
 # clock tree
