@@ -6,7 +6,7 @@ CARNELIAN_NETLIST := $(CARNELIAN_BUILD)/synth/carnelian_noc.v
 CARNELIAN_RTL := rtl/noc_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv \
     rtl/noc_tile.sv $(sort $(wildcard rtl/tile_*.sv)) \
     rtl/sram_512x32.sv rtl/stream_buffer.sv rtl/cfg_port.sv rtl/cfg_decoder.sv rtl/carnelian_noc.sv
-CARNELIAN_FLOW_FILES := flow/carnelian_noc/config.mk $(filter-out %report.tcl %image.tcl,$(wildcard flow/carnelian_noc/*.tcl))
+CARNELIAN_FLOW_FILES := flow/carnelian_noc/config.mk flow/port_buffers.tcl $(filter-out %report.tcl %image.tcl,$(wildcard flow/carnelian_noc/*.tcl))
 
 # the tile's abstract, from its routed database and extracted parasitics
 ABSTRACT_SOURCE ?= 6_final
@@ -37,11 +37,10 @@ $(TILE_ABSTRACT)/source.stamp: $(TILE_GDS)
 $(TILE_ABSTRACT)/noc_tile_%.lib: $(TILE_ABSTRACT)/source.stamp $(TILE_ABSTRACT)/noc_tile.abstract.sdc flow/carnelian_noc/tile_abstract.tcl
 	ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD_EXE) -no_init -exit flow/carnelian_noc/tile_abstract.tcl > $(TILE_ABSTRACT)/abstract_$*.log 2>&1 || (tail -20 $(TILE_ABSTRACT)/abstract_$*.log; exit 1)
 
-$(TILE_ABSTRACT)/noc_tile.raw.lef: $(TILE_ABSTRACT)/noc_tile_slow.lib
-
-# obstructions with the pins cut out, and antenna values on the inputs
-$(TILE_ABSTRACT)/noc_tile.lef: $(TILE_ABSTRACT)/noc_tile.raw.lef flow/carnelian_noc/tile_lef.py
-	$(PYTHON_EXE) flow/carnelian_noc/tile_lef.py $< $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $@ > $(TILE_ABSTRACT)/tile_lef.log 2>&1 || (tail -20 $(TILE_ABSTRACT)/tile_lef.log; exit 1)
+# obstructions with the pins cut out, and antenna values on the inputs, from the raw abstract that the slow
+# corner's session writes beside its Liberty
+$(TILE_ABSTRACT)/noc_tile.lef: $(TILE_ABSTRACT)/noc_tile_slow.lib flow/carnelian_noc/tile_lef.py
+	$(PYTHON_EXE) flow/carnelian_noc/tile_lef.py $(TILE_ABSTRACT)/noc_tile.raw.lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $@ > $(TILE_ABSTRACT)/tile_lef.log 2>&1 || (tail -20 $(TILE_ABSTRACT)/tile_lef.log; exit 1)
 	tail -1 $(TILE_ABSTRACT)/tile_lef.log
 
 # run-time copies of the SRAM's views: antenna gate area on its inputs, no 0.04 ns slew limit on its pins

@@ -76,51 +76,81 @@ foreach {buffer place} $::sram_places {
 
 # pins
 # Link pins stand in line with the tile's pins, so that a link runs straight from the block edge to the tile.
-# North and south pins use met2 and met4, east and west pins met3, each at least 1.5 tracks from the next pin of
-# its layer; pins on met2 and met4 keep clear of the met4 strap columns. A pin without room in its opening takes
-# the nearest free track on its edge.
+# North and south pins use met2 and met4, east and west pins met3, each at least pin_spacing tracks from the next
+# pin of its layer; met4 pins keep clear of the met4 strap columns. Pins stand on a grid of pin_step tracks, so
+# that a pin between two tracks is allowed where pin_step is 0.5. A pin without room in line takes the nearest
+# free place in an opening of its edge, never in front of an SRAM.
+set ::pin_spacing 1.5
+set ::pin_step 0.5
 set ::pin_depth 1.0
 set ::edge_layers {north {met2 met4} south {met2 met4} east {met3} west {met3}}
-set ::tracks {}
+set ::first_track {}
+set ::step_dbu {}
 set ::layer_width {}
 foreach name {met2 met3 met4} {
     set layer [$tech findLayer $name]
     set grid [$block findTrackGrid $layer]
     if {[$layer getDirection] eq "VERTICAL"} {
-        set positions [$grid getGridX]
+        set positions [lsort -integer -unique [$grid getGridX]]
     } else {
-        set positions [$grid getGridY]
+        set positions [lsort -integer -unique [$grid getGridY]]
     }
-    dict set ::tracks $name [lsort -integer -unique $positions]
+    set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+    dict set ::first_track $name [lindex $positions 0]
+    dict set ::step_dbu $name [expr {round($pitch * $::pin_step)}]
     dict set ::layer_width $name [microns [$layer getWidth]]
 }
+# a pin keeps this many grid steps from the next one of its layer
+set ::reach [expr {round(ceil($::pin_spacing / $::pin_step - 1e-9))}]
 set ::columns [strap_columns]
 
-# a track's index on its layer, and whether it is free
+# a place's index on its layer's pin grid, or -1 where the coordinate is off the grid
+proc grid_index {layer coordinate} {
+    set offset [expr {$coordinate - [dict get $::first_track $layer]}]
+    set step [dict get $::step_dbu $layer]
+    if {$offset < 0 || $offset % $step != 0} {
+        return -1
+    }
+    expr {$offset / $step}
+}
+proc grid_coordinate {layer index} {
+    expr {[dict get $::first_track $layer] + $index * [dict get $::step_dbu $layer]}
+}
+
 set ::taken {}
-proc track_free {edge layer index coordinate} {
-    global taken columns
-    foreach neighbour [list [expr {$index - 1}] $index [expr {$index + 1}]] {
-        if {[dict exists $taken $edge,$layer,$neighbour]} {
+proc place_free {edge layer index} {
+    for {set i [expr {$index - $::reach + 1}]} {$i < $index + $::reach} {incr i} {
+        if {[dict exists $::taken $edge,$layer,$i]} {
             return 0
         }
     }
-    if {$layer ne "met3"} {
-        set position [microns $coordinate]
-        foreach column $columns {
-            if {$position > [lindex $column 0] && $position < [lindex $column 1]} {
-                return 0
-            }
-        }
+    if {$layer eq "met4"} {
+        return [expr {![under_strap $index]}]
     }
     return 1
 }
 
-proc put_pin {bterm edge layer coordinate} {
-    global taken tracks pin_depth layer_width
-    set index [lsearch -exact -integer [dict get $tracks $layer] $coordinate]
-    dict set taken $edge,$layer,$index 1
-    set position [microns $coordinate]
+# whether a met4 place lies in a strap column, remembered for each index
+set ::under_strap {}
+proc under_strap {index} {
+    if {![dict exists $::under_strap $index]} {
+        set position [microns [grid_coordinate met4 $index]]
+        set found 0
+        foreach column $::columns {
+            if {$position > [lindex $column 0] && $position < [lindex $column 1]} {
+                set found 1
+                break
+            }
+        }
+        dict set ::under_strap $index $found
+    }
+    dict get $::under_strap $index
+}
+
+proc put_pin {bterm edge layer index} {
+    global pin_depth layer_width
+    dict set ::taken $edge,$layer,$index 1
+    set position [microns [grid_coordinate $layer $index]]
     set width [dict get $layer_width $layer]
     switch $edge {
         north { set location [list $position [expr {$::die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }
@@ -131,32 +161,28 @@ proc put_pin {bterm edge layer coordinate} {
     place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size $size
 }
 
-# nearest free track on the edge's layers, inside the range if one is free there, else anywhere on the edge
-proc nearest_free {edge target low high} {
-    global tracks edge_layers
-    set edge_low [to_dbu [expr {$::edge_gap + 2.0}]]
-    set edge_high [to_dbu [expr {($edge in {north south} ? $::die_width : $::die_height) - $::edge_gap - 2.0}]]
-    foreach range [list [list $low $high] [list $edge_low $edge_high]] {
-        lassign $range from to
-        set best ""
-        foreach layer [dict get $edge_layers $edge] {
-            set positions [dict get $tracks $layer]
-            set index 0
-            foreach coordinate $positions {
-                if {$coordinate >= $from && $coordinate <= $to && [track_free $edge $layer $index $coordinate]} {
-                    set distance [expr {abs($coordinate - $target)}]
-                    if {$best eq "" || $distance < [lindex $best 0]} {
-                        set best [list $distance $layer $coordinate]
-                    }
+# nearest free place on the edge's layers within its openings (ranges in dbu)
+proc nearest_free {edge target ranges} {
+    set best ""
+    foreach layer [dict get $::edge_layers $edge] {
+        foreach range $ranges {
+            lassign $range from to
+            set step [dict get $::step_dbu $layer]
+            set first [expr {max(0, int(ceil(double($from - [dict get $::first_track $layer]) / $step)))}]
+            set last [expr {int(floor(double($to - [dict get $::first_track $layer]) / $step))}]
+            for {set index $first} {$index <= $last} {incr index} {
+                if {![place_free $edge $layer $index]} continue
+                set distance [expr {abs([grid_coordinate $layer $index] - $target)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $layer $index]
                 }
-                incr index
             }
         }
-        if {$best ne ""} {
-            return [lrange $best 1 2]
-        }
     }
-    error "footprint: no free track on the $edge edge"
+    if {$best eq ""} {
+        error "footprint: no free place in the openings of the $edge edge"
+    }
+    return [lrange $best 1 2]
 }
 
 # openings between the SRAMs, in dbu along each edge, keyed by edge and tile
@@ -178,6 +204,17 @@ set openings [dict create \
     west,sw [opening [lindex [dict get $sram_box corner_sw] 3] [lindex [dict get $sram_box west] 1]] \
     east,ne [opening [lindex [dict get $sram_box east] 3] [lindex [dict get $sram_box corner_ne] 1]] \
     east,se [opening [lindex [dict get $sram_box corner_se] 3] [lindex [dict get $sram_box east] 1]]]
+
+set ::openings $openings
+proc edge_openings {edge} {
+    set ranges {}
+    dict for {key range} $::openings {
+        if {[string match $edge,* $key]} {
+            lappend ranges $range
+        }
+    }
+    return $ranges
+}
 
 # pin fields
 # The placer keeps cells 20 um from the north and south edges in the openings, as the core's margin does at the
@@ -227,20 +264,20 @@ foreach {position links} $link_edges {
         }
         foreach pin $wanted {
             lassign $pin bterm layer coordinate
-            set index [lsearch -exact -integer [dict get $::tracks $layer] $coordinate]
-            if {$index >= 0 && $coordinate >= $low && $coordinate <= $high && [track_free $edge $layer $index $coordinate]} {
-                put_pin $bterm $edge $layer $coordinate
+            set index [grid_index $layer $coordinate]
+            if {$index >= 0 && $coordinate >= $low && $coordinate <= $high && [place_free $edge $layer $index]} {
+                put_pin $bterm $edge $layer $index
                 incr straight
             } else {
-                lappend displaced [list $bterm $edge $coordinate $low $high]
+                lappend displaced [list $bterm $edge $coordinate]
             }
         }
     }
 }
 foreach pin $displaced {
-    lassign $pin bterm edge coordinate low high
-    lassign [nearest_free $edge $coordinate $low $high] layer found
-    put_pin $bterm $edge $layer $found
+    lassign $pin bterm edge coordinate
+    lassign [nearest_free $edge $coordinate [edge_openings $edge]] layer index
+    put_pin $bterm $edge $layer $index
     incr turned
 }
 
@@ -280,8 +317,8 @@ foreach {edge position patterns} $groups {
         set target [expr {$position in {nw ne} ? $high : $low}]
     }
     foreach bterm [ports_matching $block $patterns] {
-        lassign [nearest_free $edge $target $low $high] layer found
-        put_pin $bterm $edge $layer $found
+        lassign [nearest_free $edge $target [edge_openings $edge]] layer index
+        put_pin $bterm $edge $layer $index
     }
 }
 

@@ -26,12 +26,13 @@ set ::sram_width [microns [$sram getWidth]]
 set ::sram_height [microns [$sram getHeight]]
 
 # gaps around every SRAM
-# The bands between the SRAMs and the quad are wider than the write buses need. At 55 um beside the east and west
-# SRAMs a north or south opening holds a link and a cluster port (478 pins in 220 um), and 60 um beside the north
-# and south SRAMs keeps the width over height under 1.1 with a tile of 498 x 647 um.
+# The bands between the SRAMs and the quad are wider than the write buses need, because they set the pin openings:
+# an opening runs from a corner SRAM past the band to the middle SRAM, and holds a tile's outer link and a cluster
+# port (478 pins) with room for the link wires that leave the tile beside the middle SRAM and turn in the band.
+# At 55 and 60 um the openings could not hold their pins, and pins stood in front of the SRAMs.
 set ::edge_gap 20.0
-set ::quad_gap_x 55.0
-set ::quad_gap_y 60.0
+set ::quad_gap_x 110.0
+set ::quad_gap_y 110.0
 
 # The quad's corner and the channels go up to the met4 pitch in x and the met3 pitch in y, so that the pins
 # of every copy, mirrored or not, land on the block's tracks.
