@@ -12,7 +12,7 @@ all: noc_tile-gds carnelian_noc-place
 -include flow/carnelian_noc.mk
 -include model/model.mk
 
-BLOCK_CI_STAGE ?= carnelian_noc-route
+BLOCK_CI_STAGE ?= carnelian_noc-gds
 BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
 -include scripts/checks.mk
 
@@ -30,21 +30,18 @@ ci-tile: noc_tile-gds
 	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/placed.def -j $(THREADS) --out $(CI)/early/noc_tile
 	$(MAKE) --no-print-directory noc_tile-equivalence
 
-# the block at full size through detailed routing; its final report stops while the route has faults
+# the block at full size through GDS, its gate, its early constraints check and its equivalence
 ci-block: ci-tile
 	$(MAKE) --no-print-directory $(BLOCK_CI_STAGE)
 	$(MAKE) --no-print-directory flow-gate-block
 	signoff run signoff/carnelian_noc.toml --early $(BLOCK_CI_DEF) -j $(THREADS) --out $(CI)/early/carnelian_noc
+	$(MAKE) --no-print-directory carnelian_noc-equivalence
 
 # the project's own checks and their self-tests
 ci-checks: ci-block
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest
-
-# own checks not yet run from a clean checkout at five lanes, kept out of CI until they are
-checks-extra:
-	$(MAKE) --no-print-directory flow-gate-selftest
-	$(MAKE) --no-print-directory check-reset-x-netlist
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest check-reset-x-netlist
+	$(MAKE) --no-print-directory flow-gate-selftest carnelian_noc-equivalence-selftest
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest
 
 # what continuous integration runs on every landing
