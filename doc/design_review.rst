@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone before any design work,
 in three passes: ordinary operation; limits, errors and mode changes; and the
 area, pin, timing, clock and power budgets. A second review of the plan added
-R-11 to R-14, and the tile's first layout R-15. Each row gives the failing case that was worked through the plan,
+R-11 to R-14, the tile's first layout R-15, and the block's first route
+R-16 and R-17. Each row gives the failing case that was worked through the plan,
 its severity, the fix that the specification now carries, and the test or run
 that covers it with its present result.
 
@@ -147,6 +148,28 @@ that covers it with its present result.
        108,000 to about 84,000 against the estimate of 109,000.
      - Tile layout runs at 5 and 6 lanes (run records Router tile routing at
        six lanes and Router tile, crossbar in bit slices).
+   * - R-16
+     - Found in the block's first route, not in the review. With bands of 55
+       and 60 um between the SRAMs and the quad, a north or south opening was
+       221.6 um and held its 478 pins only at exactly 1.5 tracks, with no pin
+       in line with its tile pin. 607 block pins stood in front of the SRAMs,
+       and detailed routing rested at 3,763 violations.
+     - serious
+     - Bands of 110 um on every side (openings of 277.4 and 556.4 um), pins
+       on a half-track grid at least 1.5 tracks apart, and no pin outside an
+       opening. The die grows from 5.85 to 6.39 mm2.
+     - Block layout runs A, B and C (run record Block, pin openings and port
+       buffers); the floorplan check (pin sides, pitch).
+   * - R-17
+     - Found in the same runs. The tile's port buffers stood up to 500 um
+       from their pins, so its inputs showed the block up to 196 fF and its
+       links reached 0.88 ns edges against the block's 0.5 ns limit. The block
+       buffered the ``inner_y`` links where they cross the channel (646 cells
+       there), and 877 of 882 routing violations stood in that channel.
+     - serious
+     - Each port buffer is moved to its pin after global placement, in both
+       levels. The block then routed with no violation.
+     - Block layout of the record Block, pin openings and port buffers.
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

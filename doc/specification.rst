@@ -192,15 +192,19 @@ sending pin, so on the inner edges the sending and receiving bits of each lane
 alternate, and every connection across a channel jogs by one pin slot, the two
 jogs of a pair on different layers.
 
+Each port's buffer stands at its pin in both levels. An input pin of the tile
+then loads the block with one buffer's input and an output pin is driven from
+the pin, so the links cross the channels unbuffered.
+
 Block
 ~~~~~
 
 The outline is set by the SRAM halos and the pin openings. Each SRAM is 683.10
 x 416.54 um, placed with its long side horizontal, 20 um from the block edges
 it faces. The tiles form a quad with 20 um channels. The routing space between
-the SRAMs and the quad is 55 um on the east and west sides and 60 um on the
-north and south sides, more than the 30 um that the SRAMs' write buses need,
-because the pin openings and the aspect ratio set them (below).
+the SRAMs and the quad is 110 um on all four sides, more than the 30 um that
+the SRAMs' write buses need, because it sets the pin openings (below). The
+figures are those of the tile at 500.94 x 650.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -209,19 +213,21 @@ because the pin openings and the aspect ratio set them (below).
      - Derivation
      - Value
    * - Width
-     - 2 x (20 + 683.10 + 55) + 2 x 498.18 + 20
-     - 2,532.56 um
+     - 2 x (20 + 683.10 + 110) + 2 x 500.94 + 20, corner and channel up to the
+       met4 pitch
+     - 2,648.68 um
    * - Height
-     - 2 x (20 + 416.54 + 60) + 2 x 647.36 + 20
-     - 2,308.80 um
+     - 2 x (20 + 416.54 + 110) + 2 x 650.08 + 20, corner and channel up to the
+       met3 pitch
+     - 2,414.00 um
    * - Area
      -
-     - 5.85 mm2 (at most 7 mm2)
+     - 6.394 mm2 (at most 7 mm2)
    * - Width over height
      -
      - 1.097 (0.9 to 1.1)
    * - Quad
-     - x from 758.10 to 1,774.46, y from 496.54 to 1,812.26
+     - x from 813.28 to 1,835.40, y from 546.72 to 1,867.28
      -
 
 The estimate of 4.5 mm2 counted 0.25 mm2 per SRAM and no pin openings. The
@@ -256,14 +262,22 @@ that it keeps at least 20 um from it.
 
 Each block edge has two openings between its SRAMs. Each opening carries one
 tile's outer link (340 pins), and the opening on the owner's side also carries
-the cluster port (138 pins). North and south pins use met2 and met4 (2.17 pins
-per um at 1.5 tracks), east and west pins met3 (0.98 pins per um). A north or
-south opening runs from the corner SRAM to the middle SRAM, 55 + 498.18 + 10 -
-341.55 = 221.6 um, for 478 pins that need 220.3 um. On the south edge the
-south-west opening carries ``agent_sw_s``, the configuration port (85 pins) and
-the clock, reset and scan pins (22), 447 pins in 206 um. An east or west
-opening is 509.1 um tall, for 478 pins that need 488 um. Block pins line up
-with the tile pins, so a link leaves the tile straight toward the block edge.
+the cluster port (138 pins). North and south pins use met2 and met4 (2.12 pins
+per um at 1.5 tracks, met4 kept 1 um clear of the supply straps), east and west
+pins met3 (0.98 pins per um). Pins stand on a grid of half a track, each at
+least 1.5 tracks from the next pin of its layer and edge, and no pin stands in
+front of an SRAM. A north or south opening runs from the corner SRAM to the
+middle SRAM, 110 + 500.94 + 10 - 341.55 = 279.4 um (277.4 um with 1 um clear at
+each end). Its link pins stand in line with the tile's pins, about two tracks
+apart as in the tile, except the 60 um of the tile's pin row that faces the
+middle SRAM: those pins, the cluster port and, in the south-west opening of the
+south edge, the configuration port (85 pins) and the clock, reset and scan pins
+(22) take the rest of the opening, nearest first, and their wires turn in the
+band between the middle SRAM and the quad. An east or west opening is 556.4 um
+tall, for 478 pins that need 488 um. At bands of 55 and 60 um the openings were
+221.6 and 509.1 um, which held 478 pins only at exactly 1.5 tracks with none
+in line with the tile, and pins stood in front of the SRAMs (run record Block,
+pin openings and port buffers).
 
 Layers
 ~~~~~~
