@@ -93,6 +93,13 @@ for line in lines:
                 output.append(f"{indent}RECT  {box.left / units:.3f} {box.bottom / units:.3f} {box.right / units:.3f} {box.top / units:.3f} ;")
         notched += notches.count()
         continue
+    # The tile's abstract ties each input's gate area to the layer on which the tile reaches it, so the router's
+    # check leaves out a block wire on a lower layer, which the sign-off counts. The gate area is given for every
+    # layer, as the sign-off reads it, so that the flow repairs those wires.
+    if pin is not None and words[:1] == ["ANTENNAGATEAREA"] and "LAYER" in words:
+        line = line[: len(line) - len(line.lstrip())] + f"ANTENNAGATEAREA {words[1]} ;"
+        if line in output[-4:]:
+            continue
     output.append(line)
     # an input without antenna values gets the gate area of one cell input
     if pin in inputs and pin not in with_gate_area and words[:2] == ["DIRECTION", "INPUT"]:
