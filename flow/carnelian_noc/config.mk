@@ -20,6 +20,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TILE_ABSTRACT)/noc_tile_slow.lib $(SRAM_COPY)/$(SRAM).lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TILE_ABSTRACT)/noc_tile_fast.lib $(SRAM_COPY)/$(SRAM).lib
 export HOLD_SLACK_MARGIN = 0.05
+# The sign-off's extraction read slews up to 0.8 ns on nets that the flow held under 0.5 ns, so slews are
+# repaired with 40% of the limit to spare. The buffers that this adds cost the stream buffers' read decision its
+# setup slack, which a margin of 0.3 ns gives back.
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0.3
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/carnelian_noc/size.tcl
