@@ -49,10 +49,20 @@ test: ci
 ci: ci-tile ci-block ci-checks bench
 	@echo "ci: every step passed"
 
-# the whole sign-off, one level at a time
-signoff: signoff-tile signoff-block
-signoff-tile:
+# the whole sign-off: each level built to GDS and judged, one level at a time, then the project's own checks
+.PHONY: signoff signoff-tile signoff-block signoff-scripts
+signoff: signoff-tile signoff-block signoff-scripts
+signoff-tile: noc_tile-gds
 	signoff run signoff/noc_tile.toml -j $(THREADS)
-signoff-block: signoff-tile
+signoff-block: signoff-tile carnelian_noc-gds
 	signoff run signoff/carnelian_noc.toml -j $(THREADS)
+
+# every script runs even when one before it fails
+SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist
+signoff-scripts: signoff-block
+	@failed=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff scripts: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
 

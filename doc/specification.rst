@@ -127,7 +127,8 @@ Placing the multiplexers in bit slices cut the wire but added area and did not
 route above 52%. At 5 lanes the crossbar has 22 inputs and outputs, and the
 tile routes clean at 58% with no detailed-routing violation. ``LANES`` is
 therefore 5, the largest value that keeps the block within 7 mm2. A tile holds
-2,528 flip-flops and 22 clock gates.
+2,528 flip-flops and 22 clock gates. The frozen RTL synthesizes to 18,184 cells
+a tile and 16,834 at the block level, 89,570 in all.
 
 Floorplan
 ---------
@@ -231,7 +232,7 @@ figures are those of the tile at 500.94 x 650.08 um.
      -
 
 The estimate of 4.5 mm2 counted 0.25 mm2 per SRAM and no pin openings. The
-outline is fixed once the RTL is frozen.
+outline is fixed with the RTL (RTL freeze, below).
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +296,9 @@ feeds the four tile clock pins from one point. The block's own network
 registers and SRAM clock pins are balanced to the tiles' registers. Port
 budgets count from the mean clock arrival at the registers, so this balance is
 what makes the block's budgets hold for paths that start or end inside a tile.
+Each cluster clock is balanced the same way: a tile's ingress registers, which
+set the mean arrival of their cluster clock, arrive with the egress FIFOs' read
+side in the block, within 0.05 ns by the estimate after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -404,5 +408,30 @@ Every gate is open while its domain's reset is asserted.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline above follows the present synthesis and
-will be fixed at the freeze.
+The RTL is frozen. Both levels reached GDS with it, the tile passed its whole
+sign-off, and flat timing across the block and its four tiles passed in both
+modes at both corners. The last change before the freeze formed the words in
+flight one up and one down beside the zero test, which took the tile's worst
+setup path at the slow corner from -0.049 to +0.023 ns on the flow's
+extraction.
+
+The outline is fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die width
+     - 2,648.68 um
+   * - Die height
+     - 2,414.00 um
+   * - Die area
+     - 6.394 mm2
+   * - Width over height
+     - 1.097
+   * - Tile
+     - 500.94 x 650.08 um (0.326 mm2)
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and comes with the runs that show its effect on both levels.

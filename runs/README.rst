@@ -130,3 +130,69 @@ router's violations after detailed routing. Area is the die.
      - 3,763
      - 5.853
      - Block, first route and sign-off
+   * - carnelian_noc, run C: 55 x 60 um bands, pins at 1.5 tracks
+     - 7cc5780 with the pin script of the record
+     - block
+     - floorplan, failed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 5.853
+     - Block, pin openings and port buffers
+   * - carnelian_noc, run B: 130 um bands, pins at 2 tracks
+     - 7cc5780 with the pin script of the record
+     - block
+     - detailed route
+     - -0.47
+     - not read
+     - not read
+     - 8,339
+     - 10,535
+     - 6.573
+     - Block, pin openings and port buffers
+   * - carnelian_noc, run A: 110 um bands, pins at 1.5 tracks
+     - 7cc5780 with the pin script of the record
+     - block
+     - detailed route
+     - +0.07
+     - 0.000
+     - not read
+     - 4,437
+     - 882
+     - 6.366
+     - Block, pin openings and port buffers
+   * - noc_tile, port buffers at the pins, 0.2 ns margin
+     - dc3c682
+     - tile
+     - sign-off, passed
+     - +0.086
+     - 0.000
+     - +0.144
+     - 39,351
+     - 0
+     - 0.3257
+     - Tile and block, routed and signed off
+   * - carnelian_noc, 110 um bands, tile clocks balanced
+     - 33799bd
+     - block
+     - sign-off, failed (electrical)
+     - +0.181
+     - 0.000
+     - +0.057
+     - 126
+     - 0
+     - 6.394
+     - Tile and block, routed and signed off
+   * - carnelian_noc, slew margin 40%, setup margin 0.3 ns
+     - 606f0e8
+     - block
+     - sign-off
+     - +0.302
+     - 0.000
+     - +0.058
+     - 51
+     - 0
+     - 6.394
+     - Tile and block, routed and signed off

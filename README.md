@@ -9,49 +9,60 @@ stream buffers, the egress FIFOs, the configuration port and the clock and
 reset distribution. Every circuit carries one stream of 32-bit I/Q words at
 one word per cycle under credit flow control.
 
-![Block layout, detailed route with open violations](runs/carnelian_noc_final.png)
+![Block layout, routed](runs/carnelian_noc_final.png)
 
-The design is not signed off. The tile passes every layout and timing check
-of the sign-off; the block routes with open detailed-route violations (see
-below and `signoff/pending`).
+The RTL is frozen, with the block outline fixed at 2,648.68 x 2,414.00 um.
+Both levels pass the whole sign-off (SIGNOFF PASS for `noc_tile` and
+`carnelian_noc`), and flat timing across the block and its four tiles passes
+in both modes at both corners.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Lanes per link | 3 to 7, planned 6 | 5 (6 does not route within 7 mm2) | 763cf28, record Router tile routing at five lanes |
-| Cells | about 109,000 (estimate) | 89,746 at synthesis (4 x 18,228 tile, 16,834 block cells without the tiles) | a7ef8b2, synthesis of both levels |
-| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | 313bd4c, testbench workload runs |
-| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | 313bd4c, testbench |
-| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.140 ns, hold +0.130 ns (sign-off, extracted) | a7ef8b2, tile sign-off run |
-| Block clock, 110 MHz | setup and hold >= 0 | setup -0.153 ns (2 endpoints), hold +0.059 ns (sign-off on an unfinished route) | a7ef8b2, block sign-off run |
-| Starting utilization | 58% per partition | tile 58.0% | 763cf28, floorplan check |
-| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2534.60 x 2309.28 um, 5.853 mm2, 1.098 | a7ef8b2, record Block, placed with the five-lane tile |
-| Channels | at most 40 um | 20.24 and 20.40 um | a7ef8b2, same record |
-| Insertion delay | at most 6.0 ns | net_clk 3.38 to 4.42 ns (router estimate) | c5d7f01, record Block, routed |
-| Skew across both levels | at most 0.8 ns | 1.04 ns (router estimate), open | c5d7f01, record Block, routed |
-| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.08%; block not judged on a finished route | a7ef8b2, tile sign-off run |
-| Detailed routing | no violation | tile 0; block 3,763, open | c5d7f01 |
-| Mutants | 85% all, 70% control | 29/30 at both levels; control 19/20 block, 20/20 tile | 313bd4c, sign-off mutants |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 313bd4c, sign-off coverage |
+| Cells | about 109,000 (estimate) | 89,570 at synthesis (4 x 18,184 tile, 16,834 block cells without the tiles) | dc3c682, synthesis of both levels |
+| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | dc3c682, tile sign-off run (bench) |
+| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | dc3c682, tile sign-off run (bench) |
+| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.345 ns (ss), hold +0.144 ns (ff), SIGNOFF PASS | dc3c682, tile sign-off run |
+| Block clock, 110 MHz | setup and hold >= 0 | setup +0.291 ns (ss), hold +0.056 ns (ff), SIGNOFF PASS | 606f0e8, block sign-off run |
+| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.117 ns (func, slow), hold +0.056 ns (func, fast) | 606f0e8, `make flat-timing` |
+| Starting utilization | 58% per partition | tile 58.0% | dc3c682, floorplan check |
+| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097 | ff99ca4, record Block, pin openings and port buffers |
+| Channels | at most 40 um | 20.24 and 20.40 um | ff99ca4, floorplan check |
+| Insertion delay | at most 6.0 ns | net_clk 3.44 to 4.07 ns across both levels (slow) | 606f0e8, `make clock-check` |
+| Skew across both levels | at most 0.8 ns | net_clk 0.436 ns; within a tile 0.142 ns | 606f0e8, `make clock-check` |
+| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.08%, block 0.12% (ideal supplies on the met5 pins) | dc3c682 and 606f0e8, sign-off runs |
+| Detailed routing | no violation | tile 0, block 0 | dc3c682 and 606f0e8 |
+| Mutants | 85% all, 70% control | 29/30 at both levels; control 100% tile, 95% block (19/20) | dc3c682 and 606f0e8, sign-off mutants |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | dc3c682, sign-off coverage |
 
 Figures that rest on the tile's abstract or the SRAM's typical-only timing view
-are estimates.
+are estimates. The flat timing and clock figures come from the project's own
+scripts on the kit's maximum- and minimum-RC extraction of both levels.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (doc/), the protocol
 models (`make model`), the RTL and the testbench, both levels' constraints by
-mode, the tile from RTL to GDS with its equivalence proof and its sign-off
-layout checks, the block through detailed routing, scan chains at both levels
-(shift simulation through every chain), the four-state reset check, the
-floorplan check, the flow gate, flat timing, the clock check and the hand-off
-targets.
+mode, both levels from RTL to GDS with their equivalence proofs, the tile's
+whole sign-off, scan chains at both levels (shift simulation through every
+chain), the four-state reset check, the floorplan check, the flow gate, flat
+timing and the clock check across both levels, and the hand-off targets.
 
-Open, each with its figure in `signoff/pending`: the block's detailed route
-(3,763 violations in the pin openings and SRAM bands), and with it its DRC,
-LVS, antenna, electrical and final timing; two cluster-input setup paths;
-skew across both levels; the RTL freeze, which waits for a routed block.
+Open or not done:
+
+- Two mutants of the block's draw survive (a credit returned to the wrong
+  input when output lane 0 of the north-west tile selects an input with bit 2
+  of its index set, and bit 7 of a words-in-flight count), so the testbench
+  does not yet check those cases.
+- The 16 upper bits of `cfg_wdata` reach no register, so the flow reports them
+  unconstrained (`signoff/pending`, row `carnelian_noc-flow-unconstrained`).
+- The sign-off's IR drop feeds the grid at all its met5 pins; the chip's bump
+  or pad plan is not known here.
+- The signed-off figures come from layouts built step by step in one build
+  folder; the whole `make signoff` has not yet been run in one piece from a
+  clean checkout.
 
 ## Use
 
@@ -61,12 +72,11 @@ Verilator and the tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of continuous integration: both levels' flows through detailed routing, their gates and early constraint checks, the tile's equivalence, the floorplan and reset checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
-| `make noc_tile-gds`, `make carnelian_noc-route` | the layout of each level |
-| `make signoff` | the whole sign-off, tile first |
+| `make test` | the test command of continuous integration: both levels' flows through GDS, their gates, early constraint checks and equivalence proofs, the floorplan, reset, flow-gate, equivalence and scan shift checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
+| `make noc_tile-gds`, `make carnelian_noc-gds` | the layout of each level |
+| `make signoff` | each level built to GDS and given the whole sign-off, tile first, then flat timing, the clock check, the floorplan check, the scan shift simulation and the reset checks |
 | `make flat-timing clock-check` | flat timing and clock insertion and skew across both levels |
 | `make handoff pin-order` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and each edge's pin order |
-| `make checks-extra` | the flow gate's self-test, the reset check on netlists and the scan shift simulation, not yet run from a clean checkout at five lanes and so outside CI |
 | `make model` | the protocol models (outside CI) |
 
 Make `build/` a link to a folder of your own to keep results between
