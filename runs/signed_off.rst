@@ -191,3 +191,22 @@ both in the tile's crossbar as the block's testbench drives it: a stuck bit in
 the select compare of the credit return of output lane 0 of the north-west
 tile, and bit 7 of the words-in-flight count of output lane 13 of the
 north-east tile.
+
+Clean run of make signoff
+-------------------------
+
+``make signoff THREADS=6`` was then run in one piece from a clean checkout of
+commit e0ed795, with an empty build folder. It rebuilt both levels to GDS,
+judged each, and ran the project's scripts after::
+
+   SIGNOFF PASS noc_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS carnelian_noc: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing noc_tile: PASS
+   flat timing carnelian_noc: PASS
+   clock check noc_tile: PASS
+   clock check carnelian_noc: PASS
+   scan shift carnelian_noc: PASS, 9 chains
+   reset X check: PASS, every control output known for 50 net_clk cycles after reset
+
+Its record check compared the figures with those that the runs above had
+written to runs/signoff.csv, and passed at both levels.

@@ -12,9 +12,11 @@ one word per cycle under credit flow control.
 ![Block layout, routed](runs/carnelian_noc_final.png)
 
 The RTL is frozen, with the block outline fixed at 2,648.68 x 2,414.00 um.
-Both levels pass the whole sign-off (SIGNOFF PASS for `noc_tile` and
-`carnelian_noc`), and flat timing across the block and its four tiles passes
-in both modes at both corners.
+`make signoff` from a clean checkout of e0ed795 built both levels to GDS and
+gave SIGNOFF PASS for `noc_tile` and `carnelian_noc`, and every script after
+it passed: flat timing across the block and its four tiles in both modes at
+both corners, the clock check, the floorplan check, the scan shift simulation
+and the reset checks. The design is signed off at that commit.
 
 ## Targets and measured results
 
@@ -60,9 +62,6 @@ Open or not done:
   unconstrained (`signoff/pending`, row `carnelian_noc-flow-unconstrained`).
 - The sign-off's IR drop feeds the grid at all its met5 pins; the chip's bump
   or pad plan is not known here.
-- The signed-off figures come from layouts built step by step in one build
-  folder; the whole `make signoff` has not yet been run in one piece from a
-  clean checkout.
 
 ## Use
 
