@@ -56,6 +56,7 @@
       "+test=config",
       "+test=teardown",
       "+test=orphan",
+      "+test=credits +watchdog_us=1000",
       "+test=reset_net",
       "+test=reset_cluster",
       "+test=reset_cfg",

@@ -149,6 +149,22 @@ Runs
        credits on a disabled lane and on an enabled lane with nothing in
        flight set ``ERROR.stray`` and reach no source. Each error bit is
        cleared alone.
+   * - ``+test=credits +watchdog_us=1000``
+     - Every input of each tile in turn feeds the tile's ``outer_y`` tx lane 0,
+       and at the same time the input ``N/2`` indexes further on feeds egress
+       lane 0, in all four tiles. Agent and ingress inputs are fed from within
+       the tile, inner inputs from an ``outer_x`` agent lane of the neighbour.
+       Each circuit carries 64 words into an agent sink of depth 2 to 6 or a
+       stream buffer with a preload of 4 to 16, both read at a random rate, and
+       every credit of an agent-to-agent circuit is timed. After each turn
+       ``ERROR`` and both ``CREDIT`` registers of every tile are read, which
+       shows a credit returned to the wrong input. The run takes about 470 us
+       at ``LANES = 5``, so the watchdog is raised from 600 us to 1 ms. Then
+       three-tile circuits on every lane hold 200 and then 1,000 words at
+       stalled agents, so that the count of every inner lane and every
+       ``outer_x`` tx lane sets bits 7 to 9. ``INFLIGHT`` is read on every hop
+       at both levels and after the sinks drain, when every credit must have
+       come back on time.
    * - ``+test=reset_net``
      - Network reset in mid-traffic on ten circuits that use every ingress and
        every egress FIFO, started in every second cycle of the 24 after an
@@ -258,8 +274,12 @@ Not tested
 * A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
   before ``cfg_ack``. The handshake forbids it.
 * The credit return of every pairing of input and output lane in a tile. The
-  workload and lanes runs pair each output lane with two inputs, and the other
-  runs with a few more.
+  credits run pairs ``outer_y`` tx lane 0 and egress lane 0 of every tile with
+  every input. The workload and lanes runs pair each other output lane with two
+  inputs, and the other runs with a few more.
+* ``INFLIGHT`` above 127 on the ``outer_y`` tx lanes. The credits run takes
+  every inner and ``outer_x`` tx lane past it, and the teardown and lanes runs
+  take the egress lanes past it.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest
   may go, and a stale word from the FIFO that comes out before the first new
   word is not told apart from a word that was already past the FIFO.

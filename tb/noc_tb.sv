@@ -1024,6 +1024,7 @@ module noc_tb;
       "config": test_config();
       "teardown": test_teardown();
       "orphan": test_orphan();
+      "credits": test_credits();
       "reset_net": test_reset_net();
       "reset_cluster": test_reset_cluster();
       "reset_cfg": test_reset_cfg();
@@ -1417,6 +1418,86 @@ module noc_tb;
     wait_idle(4000);
     check_circuit_registers(c);
     teardown_circuit(source);
+  endtask
+
+  // a circuit from crossbar input index of a tile, inner inputs from an outer_x agent lane of the neighbour
+  function automatic circuit return_circuit(int tile, int index, int destination);
+    int x = x_neighbour(tile);
+    int y = y_neighbour(tile);
+    if (index < INNER_X) return make_local(tile_endpoint(tile, index), destination);
+    if (index < INNER_Y)
+      return make_circuit(agent_endpoint(2 * x + 1, index - INNER_X), destination, '{x, tile}, '{index - INNER_X});
+    if (index < INGRESS)
+      return make_circuit(agent_endpoint(2 * y + 1, index - INNER_Y), destination, '{y, tile}, '{index - INNER_Y});
+    return make_local(cluster_endpoint(tile, index - INGRESS), destination);
+  endfunction
+
+  // credit return from every input of a tile, and long counts of words in flight
+  task automatic test_credits();
+    circuit list[$];
+    localparam int HELD = 1000;
+
+    // each input in turn into outer_y tx lane 0, the input half way round into egress lane 0
+    for (int i = 0; i < PORTS; i++) begin
+      list.delete();
+      for (int t = 0; t < TILES; t++) begin
+        list.push_back(return_circuit(t, i, agent_endpoint(2 * t, 0)));
+        list.push_back(return_circuit(t, (i + PORTS / 2) % PORTS, cluster_endpoint(t, 0)));
+      end
+      foreach (list[j]) begin
+        int destination = list[j].destination;
+        if (is_agent(destination)) begin
+          setup_circuit(list[j], $urandom_range(2, 6));
+          sink_rate[destination] = $urandom_range(40, 90);
+        end else begin
+          setup_circuit(list[j], $urandom_range(4, 16));
+          egress_rate[endpoint_buffer(destination)] = $urandom_range(30, 90);
+        end
+        start_source(list[j].source, 64, 100);
+      end
+      wait_idle(4000);
+      foreach (list[j]) check_circuit_registers(list[j]);
+      for (int t = 0; t < TILES; t++) begin
+        check_read(tile_address(t, ERROR_OFFSET));
+        for (int k = 0; k < 2; k++) check_read(tile_address(t, CREDIT_OFFSET + k));
+      end
+      foreach (list[j]) begin
+        int destination = list[j].destination;
+        teardown_circuit(list[j].source);
+        if (is_agent(destination)) sink_rate[destination] = 100;
+        else egress_rate[endpoint_buffer(destination)] = 100;
+      end
+    end
+
+    // every inner lane and every outer_x tx lane holds 200, then 1000 words at stalled agents
+    list.delete();
+    for (int t = 0; t < TILES; t++) begin
+      int x = x_neighbour(t);
+      int diagonal = y_neighbour(x);
+      for (int k = 0; k < L; k++)
+        list.push_back(make_circuit(agent_endpoint(2 * t, k), agent_endpoint(2 * diagonal + 1, k), '{t, x, diagonal},
+                                    '{k, k}));
+    end
+    foreach (list[j]) begin
+      setup_circuit(list[j], HELD);
+      sink_rate[list[j].destination] = 0;
+      start_source(list[j].source, 200, 100);
+    end
+    wait_sources(list);
+    wait_cycles(60);
+    foreach (list[j]) check_circuit_registers(list[j]);
+    foreach (list[j]) start_source(list[j].source, HELD - 200, 100);
+    wait_sources(list);
+    wait_cycles(60);
+    foreach (list[j]) check_circuit_registers(list[j]);
+    for (int t = 0; t < TILES; t++) check_read(tile_address(t, ERROR_OFFSET));
+
+    // sinks drain, every credit on time
+    foreach (list[j]) sink_rate[list[j].destination] = 100;
+    wait_idle(8000);
+    foreach (list[j]) check_circuit_registers(list[j]);
+    for (int t = 0; t < TILES; t++) check_read(tile_address(t, ERROR_OFFSET));
+    foreach (list[j]) teardown_circuit(list[j].source);
   endtask
 
   // circuits for the reset runs: agent to agent, every ingress and egress FIFO, and each mixed kind
