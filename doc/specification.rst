@@ -408,7 +408,7 @@ Every gate is open while its domain's reset is asserted.
 RTL freeze
 ----------
 
-The RTL is frozen. Both levels reached GDS with it, the tile passed its whole
+The RTL is frozen. Both levels reached GDS with it and passed their whole
 sign-off, and flat timing across the block and its four tiles passed in both
 modes at both corners. The last change before the freeze formed the words in
 flight one up and one down beside the zero test, which took the tile's worst
