@@ -95,8 +95,7 @@
       "+test=paths",
       "+test=config",
       "+test=teardown",
-      "+test=orphan",
-      "+test=credits +watchdog_us=1000",
+      "+test=orphan +watchdog_us=1500",
       "+test=reset_net",
       "+test=reset_cluster",
       "+test=reset_cfg",

@@ -149,7 +149,7 @@ Runs
        credits on a disabled lane and on an enabled lane with nothing in
        flight set ``ERROR.stray`` and reach no source. Each error bit is
        cleared alone.
-   * - ``+test=credits +watchdog_us=1000``
+   * - ``+test=orphan +watchdog_us=1500``, after the orphan checks
      - Every input of each tile in turn feeds the tile's ``outer_y`` tx lane 0,
        and at the same time the input ``N/2`` indexes further on feeds egress
        lane 0, in all four tiles. Agent and ingress inputs are fed from within
@@ -158,8 +158,10 @@ Runs
        stream buffer with a preload of 4 to 16, both read at a random rate, and
        every credit of an agent-to-agent circuit is timed. After each turn
        ``ERROR`` and both ``CREDIT`` registers of every tile are read, which
-       shows a credit returned to the wrong input. The run takes about 470 us
-       at ``LANES = 5``, so the watchdog is raised from 600 us to 1 ms. Then
+       shows a credit returned to the wrong input. These credit checks take
+       about 470 us at ``LANES = 5``, and they share the orphan run because
+       the sign-off takes at most 12 runs, so that run's watchdog is raised
+       from 600 us to 1.5 ms. Then
        three-tile circuits on every lane hold 200 and then 1,000 words at
        stalled agents, so that the count of every inner lane and every
        ``outer_x`` tx lane sets bits 7 to 9. ``INFLIGHT`` is read on every hop
@@ -274,10 +276,10 @@ Not tested
 * A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
   before ``cfg_ack``. The handshake forbids it.
 * The credit return of every pairing of input and output lane in a tile. The
-  credits run pairs ``outer_y`` tx lane 0 and egress lane 0 of every tile with
+  orphan run pairs ``outer_y`` tx lane 0 and egress lane 0 of every tile with
   every input. The workload and lanes runs pair each other output lane with two
   inputs, and the other runs with a few more.
-* ``INFLIGHT`` above 127 on the ``outer_y`` tx lanes. The credits run takes
+* ``INFLIGHT`` above 127 on the ``outer_y`` tx lanes. The orphan run takes
   every inner and ``outer_x`` tx lane past it, and the teardown and lanes runs
   take the egress lanes past it.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest

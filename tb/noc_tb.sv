@@ -1023,7 +1023,11 @@ module noc_tb;
       "paths": test_paths();
       "config": test_config();
       "teardown": test_teardown();
-      "orphan": test_orphan();
+      // the sign-off takes at most 12 runs, so the orphan run carries the credit checks too
+      "orphan": begin
+        test_orphan();
+        test_credits();
+      end
       "credits": test_credits();
       "reset_net": test_reset_net();
       "reset_cluster": test_reset_cluster();
