@@ -36,7 +36,7 @@ and the reset checks. The design is signed off at that commit.
 | Skew across both levels | at most 0.8 ns | net_clk 0.436 ns; within a tile 0.142 ns | 606f0e8, `make clock-check` |
 | Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.08%, block 0.12% (ideal supplies on the met5 pins) | dc3c682 and 606f0e8, sign-off runs |
 | Detailed routing | no violation | tile 0, block 0 | dc3c682 and 606f0e8 |
-| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels with the credits run; 29/30 in the whole sign-off of e0ed795, before it | 28fa77b, sign-off bench, coverage and mutants |
+| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels with the credit checks; 29/30 in the whole sign-off of e0ed795, before it | 702da62, `make bench` (sign-off lock, design, bench, coverage and mutants) |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | dc3c682, sign-off coverage |
 
 Figures that rest on the tile's abstract or the SRAM's typical-only timing view
@@ -54,11 +54,11 @@ timing and the clock check across both levels, and the hand-off targets.
 
 Open or not done:
 
-- The credits run, which kills the last surviving mutants at both levels, was
-  added after the signed-off run of e0ed795. It was judged with the
-  sign-off's bench, coverage and mutants checks alone (all pass), not by a
-  second whole sign-off. With it the bench takes 48 s, and the sign-off notes
-  that over 40 s slows its gate-level and mutant checks.
+- The credit checks in the orphan run, which kill the last surviving mutants
+  at both levels, were added after the signed-off run of e0ed795. They were
+  judged with the sign-off's lock, design, bench, coverage and mutants checks
+  alone, not by a second whole sign-off. With them the bench takes 48 s, and
+  the sign-off notes that over 40 s slows its gate-level and mutant checks.
 - The credit return is not tested for every pairing of input and output lane,
   and no run takes `INFLIGHT` above 127 on the `outer_y` tx lanes
   (verification plan, Not tested).
