@@ -84,3 +84,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 [[goal]]
 figure = "bench_lane_rate_permille"
 min = 1000
+
+# outline fixed at RTL freeze: 2,648.68 x 2,414.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 6393914

@@ -34,3 +34,8 @@ top_supply_layer = "met4"
 
 [limits]
 ir_drop_pct = 1.2
+
+# tile outline fixed at RTL freeze: 500.94 x 650.08 um, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 325652
