@@ -425,7 +425,10 @@ taken as soon as the port leaves reset (the reset synchronizer adds two
 ``cfg_clk`` cycles).
 
 For a read, ``cfg_rdata`` is the register's value with unused bits at 0. For a
-write, ``cfg_rdata`` is the result code below.
+write, ``cfg_rdata`` is the result code below. No register is wider than 16
+bits, so only ``cfg_wdata[15:0]`` is taken, and ``cfg_wdata[31:16]`` drives
+nothing inside the block. Those 16 inputs keep the input delay of the other
+configuration inputs, so the pins carry one budget.
 
 .. list-table::
    :header-rows: 1

@@ -11,10 +11,16 @@ flow-gate-libraries:
 
 flow_gate_libraries = libraries="$$($(MAKE) -s --no-print-directory -f $(1) -f scripts/flow_gate.mk flow-gate-libraries)" && eval "$$libraries"
 
+# input ports that load nothing by design
+# Writes ignore the bits above a register's fields (Interface specification, Tile registers). A tile's widest
+# field is 10 bits, so it reads cfg_wdata[9:0], and the block's configuration port passes on cfg_wdata[15:0].
+FLOW_GATE_UNREAD_noc_tile := $(foreach bit,10 11 12 13 14 15,cfg_wdata[$(bit)])
+FLOW_GATE_UNREAD_carnelian_noc := $(foreach bit,16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31,cfg_wdata[$(bit)])
+
 # $(1) level, $(2) config.mk, $(3) work folder of the level's flow, $(4) pending list
 define flow_gate_run
 ( $(call flow_gate_libraries,$(2)); \
-FLOW_GATE_LEVEL=$(1) FLOW_GATE_PENDING=$(4) \
+FLOW_GATE_LEVEL=$(1) FLOW_GATE_PENDING=$(4) FLOW_GATE_UNREAD_INPUTS='$(FLOW_GATE_UNREAD_$(1))' \
 FLOW_GATE_RESULTS=$(3)/results/sky130hd/$(1)/base \
 FLOW_GATE_REPORTS=$(3)/reports/sky130hd/$(1)/base \
 $(FLOW_GATE) )

@@ -178,6 +178,54 @@ foreach line [split $setup_log \n] {
         dict lappend setup_lines setup_other $line
     }
 }
+
+# An input port that loads nothing has no path to time, and the timer may list it as an unconstrained endpoint.
+# Such ports are taken out of that count, and must be exactly the level's list of unread inputs.
+set unread_listed [lsort $::env(FLOW_GATE_UNREAD_INPUTS)]
+set unread_found {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || (![llength [$net getITerms]] && [llength [$net getBTerms]] == 1)} {
+        lappend unread_found [$bterm getName]
+    }
+}
+if {[dict exists $setup_counts unconstrained]} {
+    set kept [lmap line [dict get $setup_lines unconstrained] {
+        if {$line in $unread_found} continue
+        set line
+    }]
+    set count [expr {[dict get $setup_counts unconstrained] - ([llength [dict get $setup_lines unconstrained]] - [llength $kept])}]
+    if {$count > 0} {
+        dict set setup_counts unconstrained $count
+        dict set setup_lines unconstrained $kept
+        dict set setup_texts unconstrained "unconstrained endpoint(s) that are not unread inputs"
+    } else {
+        dict unset setup_counts unconstrained
+    }
+}
+set unread_found [lsort $unread_found]
+set unlisted {}
+set details {}
+foreach port $unread_found {
+    if {$port ni $unread_listed} {
+        lappend unlisted $port
+        lappend details "$port loads nothing and is not listed"
+    }
+}
+set read_listed {}
+foreach port $unread_listed {
+    if {$port ni $unread_found} {
+        lappend read_listed $port
+        lappend details "$port is listed but is no input port that loads nothing"
+    }
+}
+if {[llength $details]} {
+    finding unread_inputs "[llength $unlisted] unlisted input port(s) load nothing, [llength $read_listed] listed port(s) do not" $details
+} else {
+    item unread_inputs "[llength $unread_found] input port(s) load nothing, as listed"
+}
+
 foreach name {unconstrained unclocked no_input_delay no_output_delay multiple_clocks loops generated_clocks setup_other} {
     if {[dict exists $setup_counts $name]} {
         finding $name "[dict get $setup_counts $name] [dict get $setup_texts $name]" [dict get $setup_lines $name]

@@ -62,8 +62,6 @@ Open or not done:
 - The credit return is not tested for every pairing of input and output lane,
   and no run takes `INFLIGHT` above 127 on the `outer_y` tx lanes
   (verification plan, Not tested).
-- The 16 upper bits of `cfg_wdata` reach no register, so the flow reports them
-  unconstrained (`signoff/pending`, row `carnelian_noc-flow-unconstrained`).
 - The sign-off's IR drop feeds the grid at all its met5 pins; the chip's bump
   or pad plan is not known here.
 
