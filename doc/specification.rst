@@ -119,16 +119,21 @@ without the SRAM's timing view; the flow's synthesis with that view gives
      - not tried
 
 At 6 lanes the total comes nearest the estimate of 109,000 cells, but the
-crossbar does not route on the tile's four layers at the starting utilization
-of 58%. Each input bit feeds 26 multiplexers spread over the tile, and global
-routing asked for 140% of the tracks. The tile routed clean only at 42%
-(0.562 mm2), which makes the block 7.46 mm2, above its ceiling of 7 mm2.
-Placing the multiplexers in bit slices cut the wire but added area and did not
-route above 52%. At 5 lanes the crossbar has 22 inputs and outputs, and the
-tile routes clean at 58% with no detailed-routing violation. ``LANES`` is
-therefore 5, the largest value that keeps the block within 7 mm2. A tile holds
-2,528 flip-flops and 22 clock gates. The frozen RTL synthesizes to 18,184 cells
-a tile and 16,834 at the block level, 89,570 in all.
+full 26 x 26 crossbar routes on the tile's four layers (met1 to met4) only up
+to a starting utilization of 42%, where 58% is required. Each input bit feeds
+26 multiplexers spread over the tile, and global routing at 58% asked for 140%
+of the tracks. The tile at 42% (0.562 mm2) makes the block 7.46 mm2, above its
+ceiling of 7 mm2. Four layouts of the crossbar were tried at 6 lanes: flat at
+58%, one-bit slices, four-bit slices and four-bit slices in a ring. The slices
+cut the wire but added 18% to 27% of cell area, and none routed clean above
+42%. The records Router tile routing at six lanes and Router tile, crossbar in
+bit slices hold these runs. At 5 lanes the crossbar has 22 inputs and outputs,
+and the tile routes clean at 58% with no detailed-routing violation. ``LANES``
+is therefore 5, the largest value that keeps the block within 7 mm2.
+
+The planned size is the synthesized frozen RTL at 5 lanes: 18,184 cells a tile
+and 16,834 at the block level, 89,570 in all, against the estimate of about
+109,000 at 6 lanes. A tile holds 2,528 flip-flops and 22 clock gates.
 
 Floorplan
 ---------

@@ -22,8 +22,8 @@ and the reset checks. The design is signed off at that commit.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lanes per link | 3 to 7, planned 6 | 5 (6 does not route within 7 mm2) | 763cf28, record Router tile routing at five lanes |
-| Cells | about 109,000 (estimate) | 89,570 at synthesis (4 x 18,184 tile, 16,834 block cells without the tiles) | dc3c682, synthesis of both levels |
+| Lanes per link | 3 to 7, planned 6 | 5: at 6 the full 26 x 26 crossbar routes on met1 to met4 only up to 42% starting utilization (58% required), and the tile at 42% makes the block 7.46 mm2, over 7 mm2; tried flat at 58%, one-bit slices, four-bit slices and a four-bit ring | 763cf28, records Router tile routing at six lanes and Router tile, crossbar in bit slices |
+| Cells | about 109,000 at 6 lanes (estimate) | planned and synthesized: 89,570 at 5 lanes (4 x 18,184 tile, 16,834 block cells without the tiles) | dc3c682, synthesis of both levels |
 | Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | dc3c682, tile sign-off run (bench) |
 | Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | dc3c682, tile sign-off run (bench) |
 | Tile clock, 110 MHz | setup and hold >= 0 | setup +0.345 ns (ss), hold +0.144 ns (ff), SIGNOFF PASS | dc3c682, tile sign-off run |
