@@ -50,12 +50,14 @@ ci: ci-tile ci-block ci-checks bench
 	@echo "ci: every step passed"
 
 # the whole sign-off: each level built to GDS and judged, one level at a time, then the project's own checks
+# (a release adds SIGNOFF_ARGS="--release --record")
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-tile signoff-block signoff-scripts
 signoff: signoff-tile signoff-block signoff-scripts
 signoff-tile: noc_tile-gds
-	signoff run signoff/noc_tile.toml -j $(THREADS)
+	signoff run signoff/noc_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-block: signoff-tile carnelian_noc-gds
-	signoff run signoff/carnelian_noc.toml -j $(THREADS)
+	signoff run signoff/carnelian_noc.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # every script runs even when one before it fails
 SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist

@@ -190,7 +190,7 @@ Tile pins are placed in the tile's own frame, drawn as the north-west tile.
      - met2, met4
    * - South-east corner
      - ``net_clk`` (the centre of the block for every copy)
-     - met2
+     - met4
 
 Pins stand at least 1.5 routing tracks apart (met2 0.69 um, met3 1.02 um, met4
 1.38 um). Mirroring puts each tile's sending pin opposite its neighbour's
@@ -268,7 +268,10 @@ that it keeps at least 20 um from it.
 
 Each block edge has two openings between its SRAMs. Each opening carries one
 tile's outer link (340 pins), and the opening on the owner's side also carries
-the cluster port (138 pins). North and south pins use met2 and met4 (2.12 pins
+the cluster port (138 pins). On the east and west edges the cluster port takes
+the other opening of its edge for what its own opening cannot hold
+(``cluster_ne`` 42 of 138 pins, ``cluster_sw`` 44), and the last data bit of
+one agent link on each of these edges stands there too. North and south pins use met2 and met4 (2.12 pins
 per um at 1.5 tracks, met4 kept 1 um clear of the supply straps), east and west
 pins met3 (0.98 pins per um). Pins stand on a grid of half a track, each at
 least 1.5 tracks from the next pin of its layer and edge, and no pin stands in

@@ -83,4 +83,4 @@ Fix and result
   violation. That run read an abstract whose LEF the Makefile had not rewritten
   (the raw abstract had no rule of its own); the rule now rebuilds the LEF from
   the slow corner's session, and the block was laid out again on it (record
-  Block, routed and signed off).
+  Tile and block, routed and signed off).
