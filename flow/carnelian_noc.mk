@@ -6,7 +6,7 @@ CARNELIAN_NETLIST := $(CARNELIAN_BUILD)/synth/carnelian_noc.v
 CARNELIAN_RTL := rtl/noc_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv \
     rtl/noc_tile.sv $(sort $(wildcard rtl/tile_*.sv)) \
     rtl/sram_512x32.sv rtl/stream_buffer.sv rtl/cfg_port.sv rtl/cfg_decoder.sv rtl/carnelian_noc.sv
-CARNELIAN_FLOW_FILES := flow/carnelian_noc/config.mk flow/port_buffers.tcl $(filter-out %report.tcl %image.tcl,$(wildcard flow/carnelian_noc/*.tcl))
+CARNELIAN_FLOW_FILES := flow/carnelian_noc/config.mk flow/port_buffers.tcl flow/wire_rc.tcl $(filter-out %report.tcl %image.tcl,$(wildcard flow/carnelian_noc/*.tcl))
 
 # the tile's abstract, from its routed database and extracted parasitics
 ABSTRACT_SOURCE ?= 6_final
@@ -34,8 +34,11 @@ $(TILE_ABSTRACT)/source.stamp: $(TILE_GDS)
 	sha1sum $(TILE_RESULTS)/$(ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(ABSTRACT_SOURCE).spef $(TILE_GDS) > $@
 
 # one corner in each session, or every view takes the slow corner's clock-to-output
-$(TILE_ABSTRACT)/noc_tile_%.lib: $(TILE_ABSTRACT)/source.stamp $(TILE_ABSTRACT)/noc_tile.abstract.sdc flow/carnelian_noc/tile_abstract.tcl
-	ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD_EXE) -no_init -exit flow/carnelian_noc/tile_abstract.tcl > $(TILE_ABSTRACT)/abstract_$*.log 2>&1 || (tail -20 $(TILE_ABSTRACT)/abstract_$*.log; exit 1)
+TILE_ABSTRACT_SPEF_slow := $(BUILD)/flat/spef/noc_tile_slow.spef
+TILE_ABSTRACT_SPEF_fast := $(BUILD)/flat/spef/noc_tile_fast.spef
+$(TILE_ABSTRACT)/noc_tile_%.lib: $(TILE_ABSTRACT)/source.stamp $(TILE_ABSTRACT)/noc_tile.abstract.sdc flow/carnelian_noc/tile_abstract.tcl \
+    $(TILE_ABSTRACT_SPEF_slow) $(TILE_ABSTRACT_SPEF_fast)
+	ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(TILE_ABSTRACT_SPEF_$*) $(OPENROAD_EXE) -no_init -exit flow/carnelian_noc/tile_abstract.tcl > $(TILE_ABSTRACT)/abstract_$*.log 2>&1 || (tail -20 $(TILE_ABSTRACT)/abstract_$*.log; exit 1)
 
 # obstructions with the pins cut out, and antenna values on the inputs, from the raw abstract that the slow
 # corner's session writes beside its Liberty

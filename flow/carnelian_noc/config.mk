@@ -20,11 +20,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TILE_ABSTRACT)/noc_tile_slow.lib $(SRAM_COPY)/$(SRAM).lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TILE_ABSTRACT)/noc_tile_fast.lib $(SRAM_COPY)/$(SRAM).lib
 export HOLD_SLACK_MARGIN = 0.05
-# The sign-off's extraction read slews up to 0.8 ns on nets that the flow held under 0.5 ns, so slews are
-# repaired with 40% of the limit to spare. The buffers that this adds cost the stream buffers' read decision its
-# setup slack, which a margin of 0.3 ns gives back.
-export SLEW_MARGIN = 40
-export SETUP_SLACK_MARGIN = 0.3
+# Wires are estimated with values fitted to the sign-off extraction at each corner. The platform's values read the
+# cuts 9 to 65 times low and the slow corner's wires too fast, and with them slews were repaired with 40% to spare
+# and setup to 0.3 ns. With the fitted values 15% and 0.1 ns passed the sign-off's electrical and timing checks
+# and flat timing with 3,300 fewer buffers (run record Wire parasitics, estimate against extraction).
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/carnelian_noc/size.tcl

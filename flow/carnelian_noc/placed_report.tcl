@@ -8,15 +8,20 @@ read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/noc_tile/abstract/noc_tile.lef
 read_lef build/carnelian_noc/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_liberty $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty build/noc_tile/abstract/noc_tile_slow.lib
-read_liberty build/carnelian_noc/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+define_corners slow fast
+read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow build/noc_tile/abstract/noc_tile_slow.lib
+read_liberty -corner fast $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast build/noc_tile/abstract/noc_tile_fast.lib
+foreach corner {slow fast} {
+    read_liberty -corner $corner build/carnelian_noc/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+}
 read_db $results/3_place.odb
 write_def $reports/placed.def
 
 # functional mode as sign-off reads it, scan_en held low
 read_sdc constraints/carnelian_noc.func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $reports/placed_setup.txt

@@ -19,8 +19,16 @@ read_db $results/$source.odb
 set ::env(FLOW_SCAN_EN_FREE) 1
 read_sdc $abstract/noc_tile.abstract.sdc
 source $platform/setRC.tcl
-if {[file exists $results/$source.spef]} {
-    read_spef $results/$source.spef
+# the slow and fast views take the kit's maximum- and minimum-RC extraction, the typical one the flow's own
+set spef $results/$source.spef
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    set spef $::env(ABSTRACT_SPEF)
+    if {![file exists $spef]} {
+        error "no parasitics $spef for the $corner view"
+    }
+}
+if {[file exists $spef]} {
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
