@@ -60,7 +60,8 @@ signoff-block: signoff-tile carnelian_noc-gds
 	signoff run signoff/carnelian_noc.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # every script runs even when one before it fails
-SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist
+SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist \
+    handoff handoff-timing handoff-selftest
 signoff-scripts: signoff-block
 	@failed=0; \
 	for target in $(SIGNOFF_SCRIPTS); do \

@@ -1,0 +1,2 @@
+# parasitics that were never extracted
+set parasitics [list . $out/noc_tile_slow.spef]
