@@ -13,8 +13,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export HOLD_SLACK_MARGIN = 0.05
-# The flow's extraction read 0.09 ns more slack than the kit's maximum-RC rules on the configuration paths, so
-# timing is repaired to a margin of 0.2 ns at the slow corner.
+# Flat timing's maximum-RC extraction reads 8 to 14% more capacitance on met1 and met2 than the sign-off's, and
+# 0.15 to 0.24 ns less slack on the configuration and crossbar paths, so timing is repaired to a margin of 0.2 ns
+# at the slow corner. Wire values fitted to the sign-off did not close that gap (run record Wire parasitics,
+# estimate against extraction).
 export SETUP_SLACK_MARGIN = 0.2
 
 # floorplan
