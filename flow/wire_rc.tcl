@@ -3,7 +3,7 @@
 # moves about half of each direction's wires between its two layers (met1 and met3, met2 and met4), so a layer's
 # resistance here is that of the mix the router made of it, not the layer's own. Global routes run 17% longer
 # than the routed wires, which the capacitance absorbs. li1 carries no signal, so its values come from the rules'
-# tables. The tile keeps the platform's values (run record Wire parasitics, estimate against extraction).
+# tables. The tile keeps the platform's values (run record Wire RC against the sign-off extraction).
 
 # layer resistance and capacitance by corner
 set wire_values {

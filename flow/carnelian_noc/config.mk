@@ -23,7 +23,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Wires are estimated with values fitted to the sign-off extraction at each corner. The platform's values read the
 # cuts 9 to 65 times low and the slow corner's wires too fast, and with them slews were repaired with 40% to spare
 # and setup to 0.3 ns. With the fitted values 15% and 0.1 ns passed the sign-off's electrical and timing checks
-# and flat timing with 3,300 fewer buffers (run record Wire parasitics, estimate against extraction).
+# and flat timing with 3,300 fewer buffers (run record Wire RC against the sign-off extraction).
 export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
 export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.1

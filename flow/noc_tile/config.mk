@@ -15,8 +15,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export HOLD_SLACK_MARGIN = 0.05
 # Flat timing's maximum-RC extraction reads 8 to 14% more capacitance on met1 and met2 than the sign-off's, and
 # 0.15 to 0.24 ns less slack on the configuration and crossbar paths, so timing is repaired to a margin of 0.2 ns
-# at the slow corner. Wire values fitted to the sign-off did not close that gap (run record Wire parasitics,
-# estimate against extraction).
+# at the slow corner. Wire values fitted to the sign-off did not close that gap (run record Wire RC against
+# the sign-off extraction).
 export SETUP_SLACK_MARGIN = 0.2
 
 # floorplan
