@@ -55,7 +55,7 @@
       "+test=paths",
       "+test=config",
       "+test=teardown",
-      "+test=orphan +watchdog_us=1500",
+      "+test=orphan +watchdog_us=2500",
       "+test=reset_net",
       "+test=reset_cluster",
       "+test=reset_cfg",

@@ -149,24 +149,46 @@ Runs
        credits on a disabled lane and on an enabled lane with nothing in
        flight set ``ERROR.stray`` and reach no source. Each error bit is
        cleared alone.
-   * - ``+test=orphan +watchdog_us=1500``, after the orphan checks
-     - Every input of each tile in turn feeds the tile's ``outer_y`` tx lane 0,
-       and at the same time the input ``N/2`` indexes further on feeds egress
-       lane 0, in all four tiles. Agent and ingress inputs are fed from within
-       the tile, inner inputs from an ``outer_x`` agent lane of the neighbour.
-       Each circuit carries 64 words into an agent sink of depth 2 to 6 or a
-       stream buffer with a preload of 4 to 16, both read at a random rate, and
-       every credit of an agent-to-agent circuit is timed. After each turn
-       ``ERROR`` and both ``CREDIT`` registers of every tile are read, which
-       shows a credit returned to the wrong input. These credit checks take
-       about 470 us at ``LANES = 5``, and they share the orphan run because
-       the sign-off takes at most 12 runs, so that run's watchdog is raised
-       from 600 us to 1.5 ms. Then
-       three-tile circuits on every lane hold 200 and then 1,000 words at
-       stalled agents, so that the count of every inner lane and every
-       ``outer_x`` tx lane sets bits 7 to 9. ``INFLIGHT`` is read on every hop
-       at both levels and after the sinks drain, when every credit must have
-       come back on time.
+   * - ``+test=orphan +watchdog_us=2500``, after the orphan checks
+     - Every pairing of input and output lane, in each of the four tiles in
+       turn. In turn ``s`` every output lane ``o`` of the tile selects input
+       ``o + s`` modulo ``N``, so that ``N`` turns pair each input with each
+       output lane (484 pairings a tile at ``LANES = 5``). Each turn disables
+       output lane 0 first, and every other lane then takes the input that the
+       lane above it has just left, so every select write must give ``OK``.
+       Agent and ingress inputs are fed from within the tile and inner inputs
+       from the neighbour's ``outer_y`` rx lanes. Words leaving on an inner
+       output are passed by the neighbour to its ``outer_x`` tx lanes. Each
+       circuit carries 8 words from a source with 2 to 4 credits (a preload of
+       3 for an ingress lane) into an agent sink or a stream buffer read at a
+       random rate, and every credit between agents is timed. After each turn
+       ``ERROR`` of the tile and of both neighbours and both ``CREDIT``
+       registers of the tile are read. A lane still counting a word in flight
+       would make the next turn's write ``BUSY``.
+
+       Then every input of each tile in turn feeds the tile's ``outer_y`` tx
+       lane 0, and at the same time the input ``N/2`` indexes further on feeds
+       egress lane 0, in all four tiles. Agent and ingress inputs are fed from
+       within the tile, inner inputs from an ``outer_x`` agent lane of the
+       neighbour. Each circuit carries 64 words into an agent sink of depth 2
+       to 6 or a stream buffer with a preload of 4 to 16, both read at a
+       random rate, and every credit of an agent-to-agent circuit is timed.
+       After each turn ``ERROR`` and both ``CREDIT`` registers of every tile
+       are read, which shows a credit returned to the wrong input.
+
+       Then three-tile circuits on every lane, and a circuit from each
+       ``outer_x`` rx lane to the ``outer_y`` tx lane of the same index in its
+       tile, hold 200 and then 1,000 words at stalled agents. The count of
+       every inner lane and of every ``outer_x`` and ``outer_y`` tx lane
+       therefore sets bits 7 to 9. ``INFLIGHT`` is read on every hop at both
+       levels and after the sinks drain, when every credit must have come back
+       on time, and every ``outer_y`` tx lane must read exactly 200, 1,000 and
+       0.
+
+       The credit checks share the orphan run because the sign-off takes at
+       most 12 runs. The run simulates 1.12 ms at ``LANES = 5`` and 1.69 ms
+       with ``LANES`` set to 7, so its watchdog is raised from 600 us to
+       2.5 ms.
    * - ``+test=reset_net``
      - Network reset in mid-traffic on ten circuits that use every ingress and
        every egress FIFO, started in every second cycle of the 24 after an
@@ -203,6 +225,72 @@ Runs
        agent ``tx_data`` must read 0.
    * - ``+test=lanes``
      - Every tile and every lane with words in flight, below.
+
+Run times
+~~~~~~~~~
+
+The sign-off's bench check runs the twelve runs four at a time in Verilator.
+Together they took 13.6 s at the block level and 13.5 s at the tile level,
+within the 40 s that the sign-off allows for them. Every caller of the
+configuration requester waits on one event that the requester raises after
+each access. A wait on each caller's own ticket made Verilator evaluate several
+hundred trigger expressions at every time step, and the runs then took 49 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Block level
+     - Tile level
+   * - ``test=paths``
+     - 101 us
+     - 0.52 s
+     - 0.51 s
+   * - ``test=config``
+     - 211 us
+     - 1.32 s
+     - 1.40 s
+   * - ``test=teardown``
+     - 158 us
+     - 0.77 s
+     - 1.08 s
+   * - ``test=orphan,watchdog_us=2500``
+     - 1,117 us
+     - 5.88 s
+     - 6.23 s
+   * - ``test=reset_net``
+     - 121 us
+     - 0.83 s
+     - 0.61 s
+   * - ``test=reset_cluster``
+     - 119 us
+     - 0.59 s
+     - 0.60 s
+   * - ``test=reset_cfg``
+     - 36 us
+     - 0.20 s
+     - 0.25 s
+   * - ``test=reset_all``
+     - 78 us
+     - 0.66 s
+     - 0.70 s
+   * - ``test=random_start``
+     - 84 us
+     - 0.40 s
+     - 0.44 s
+   * - ``test=workload,seed=1``
+     - 64 us
+     - 0.88 s
+     - 0.43 s
+   * - ``test=workload,seed=2``
+     - 64 us
+     - 0.71 s
+     - 0.49 s
+   * - ``test=lanes``
+     - 121 us
+     - 0.88 s
+     - 0.79 s
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -275,13 +363,6 @@ Not tested
   ``cfg_clk`` cycles behind the pin.
 * A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
   before ``cfg_ack``. The handshake forbids it.
-* The credit return of every pairing of input and output lane in a tile. The
-  orphan run pairs ``outer_y`` tx lane 0 and egress lane 0 of every tile with
-  every input. The workload and lanes runs pair each other output lane with two
-  inputs, and the other runs with a few more.
-* ``INFLIGHT`` above 127 on the ``outer_y`` tx lanes. The orphan run takes
-  every inner and ``outer_x`` tx lane past it, and the teardown and lanes runs
-  take the egress lanes past it.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest
   may go, and a stale word from the FIFO that comes out before the first new
   word is not told apart from a word that was already past the FIFO.

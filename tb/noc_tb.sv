@@ -209,6 +209,7 @@ module noc_tb;
   cfg_request_t cfg_queue[$];
   int cfg_issued;
   int cfg_completed;
+  event cfg_done;
   logic [31:0] cfg_result;
   bit cfg_result_acked;
   bit bench_idle;
@@ -622,6 +623,7 @@ module noc_tb;
       cfg_result = rdata;
       cfg_result_acked = acked;
       cfg_completed++;
+      ->cfg_done;
     end
   endtask
 
@@ -634,7 +636,9 @@ module noc_tb;
     request.data = data;
     cfg_queue.push_back(request);
     ticket = ++cfg_issued;
-    wait (cfg_completed >= ticket);
+    // Waits on the shared event, not on the ticket. Verilator makes a trigger of every inlined wait
+    // expression and evaluates all of them at each time step, which made the bench several times slower.
+    while (cfg_completed < ticket) @(cfg_done);
     rdata = cfg_result;
     acked = cfg_result_acked;
   endtask
@@ -1436,10 +1440,126 @@ module noc_tb;
     return make_local(cluster_endpoint(tile, index - INGRESS), destination);
   endfunction
 
+  // Inner inputs of the tile come from the neighbour's outer_y rx lanes, and inner outputs leave through
+  // the neighbour's outer_x tx lanes, so that every pairing runs between agents or cluster lanes.
+  function automatic circuit pairing_circuit(int tile, int in_port, int out_port);
+    int route[$];
+    int lanes[$];
+    int source;
+    int destination;
+    if (in_port >= INNER_X && in_port < INGRESS) begin
+      int near = (in_port < INNER_Y) ? x_neighbour(tile) : y_neighbour(tile);
+      int lane = (in_port - INNER_X) % L;
+      source = agent_endpoint(2 * near, lane);
+      route.push_back(near);
+      lanes.push_back(lane);
+    end else begin
+      source = (in_port < INGRESS) ? tile_endpoint(tile, in_port) : cluster_endpoint(tile, in_port - INGRESS);
+    end
+    route.push_back(tile);
+    if (out_port >= INNER_X && out_port < INGRESS) begin
+      int near = (out_port < INNER_Y) ? x_neighbour(tile) : y_neighbour(tile);
+      int lane = (out_port - INNER_X) % L;
+      destination = agent_endpoint(2 * near + 1, lane);
+      route.push_back(near);
+      lanes.push_back(lane);
+    end else begin
+      destination = (out_port < INGRESS) ? tile_endpoint(tile, out_port) : cluster_endpoint(tile, out_port - INGRESS);
+    end
+    return make_circuit(source, destination, route, lanes);
+  endfunction
+
+  // every input of a tile into every output lane, one rotation of all selects per turn
+  task automatic test_pairings(int tile);
+    localparam int WORDS = 8;
+    localparam int PRELOAD = 3;
+    int x = x_neighbour(tile);
+    int y = y_neighbour(tile);
+    circuit list[$];
+
+    // neighbour hops and preloads stay for every turn
+    for (int k = 0; k < L; k++) begin
+      expect_write(tile_address(x, SELECT_OFFSET + INNER_X + k), 32'h20 | (OUTER_Y + k), RESULT_OK);
+      expect_write(tile_address(x, SELECT_OFFSET + OUTER_X + k), 32'h20 | (INNER_X + k), RESULT_OK);
+      expect_write(tile_address(y, SELECT_OFFSET + INNER_Y + k), 32'h20 | (OUTER_Y + k), RESULT_OK);
+      expect_write(tile_address(y, SELECT_OFFSET + OUTER_X + k), 32'h20 | (INNER_Y + k), RESULT_OK);
+    end
+    for (int k = 0; k < 2; k++) expect_write(tile_address(tile, PRELOAD_OFFSET + k), PRELOAD, RESULT_OK);
+
+    for (int turn = 0; turn < PORTS; turn++) begin
+      // Output o takes input o + turn. Output 0 is disabled first and every other lane then takes the
+      // input that the lane above it has just left, so that no write meets a conflict.
+      if (turn == 0) begin
+        for (int o = 0; o < PORTS; o++) expect_write(tile_address(tile, SELECT_OFFSET + o), 32'h20 | o, RESULT_OK);
+      end else begin
+        expect_write(tile_address(tile, SELECT_OFFSET), 0, RESULT_OK);
+        for (int o = PORTS - 1; o >= 0; o--)
+          expect_write(tile_address(tile, SELECT_OFFSET + o), 32'h20 | ((o + turn) % PORTS), RESULT_OK);
+      end
+
+      // one circuit on every output, a few credits each
+      list.delete();
+      for (int o = 0; o < PORTS; o++) list.push_back(pairing_circuit(tile, (o + turn) % PORTS, o));
+      foreach (list[j]) begin
+        circuit c = list[j];
+        int depth = is_agent(c.source) ? $urandom_range(2, 4) : PRELOAD;
+        model.add_circuit(c);
+        if (is_agent(c.source)) source_credits[c.source].load(depth);
+        if (is_agent(c.destination)) begin
+          sink_depth[c.destination] = depth;
+          sink_count[c.destination] = 0;
+          sink_rate[c.destination] = $urandom_range(40, 100);
+        end else begin
+          egress_rate[endpoint_buffer(c.destination)] = $urandom_range(30, 100);
+        end
+        credit_timed[c.source] = is_agent(c.source) && is_agent(c.destination);
+        start_source(c.source, WORDS, $urandom_range(50, 100));
+      end
+      wait_idle(4000);
+
+      // a credit sent to the wrong input sets an error bit or shows in an ingress counter
+      check_read(tile_address(tile, ERROR_OFFSET));
+      check_read(tile_address(x, ERROR_OFFSET));
+      check_read(tile_address(y, ERROR_OFFSET));
+      for (int k = 0; k < 2; k++) check_read(tile_address(tile, CREDIT_OFFSET + k));
+      foreach (list[j]) begin
+        source_enable[list[j].source] = 0;
+        credit_timed[list[j].source] = 0;
+        model.remove_circuit(list[j].source);
+      end
+    end
+
+    // every lane free again
+    for (int o = 0; o < PORTS; o++) expect_write(tile_address(tile, SELECT_OFFSET + o), 0, RESULT_OK);
+    for (int k = 0; k < L; k++) begin
+      expect_write(tile_address(x, SELECT_OFFSET + INNER_X + k), 0, RESULT_OK);
+      expect_write(tile_address(x, SELECT_OFFSET + OUTER_X + k), 0, RESULT_OK);
+      expect_write(tile_address(y, SELECT_OFFSET + INNER_Y + k), 0, RESULT_OK);
+      expect_write(tile_address(y, SELECT_OFFSET + OUTER_X + k), 0, RESULT_OK);
+    end
+    foreach (sink_rate[e]) sink_rate[e] = 100;
+    foreach (egress_rate[b]) egress_rate[b] = 100;
+  endtask
+
+  // INFLIGHT of every outer_y tx lane, against the count that the test holds there
+  task automatic expect_outer_y(int count);
+    for (int t = 0; t < TILES; t++) begin
+      for (int k = 0; k < L; k++) begin
+        logic [15:0] address = tile_address(t, INFLIGHT_OFFSET + OUTER_Y + k);
+        if (model.read(address) != count)
+          fail($sformatf("model gives %0d in flight at %h, the test expects %0d", model.read(address), address, count));
+        expect_read(address, count, "words held at an outer_y tx lane");
+      end
+    end
+  endtask
+
   // credit return from every input of a tile, and long counts of words in flight
   task automatic test_credits();
     circuit list[$];
     localparam int HELD = 1000;
+
+    // every pairing of input and output lane in each tile
+    for (int t = 0; t < TILES; t++) test_pairings(t);
 
     // each input in turn into outer_y tx lane 0, the input half way round into egress lane 0
     for (int i = 0; i < PORTS; i++) begin
@@ -1473,7 +1593,8 @@ module noc_tb;
       end
     end
 
-    // every inner lane and every outer_x tx lane holds 200, then 1000 words at stalled agents
+    // Every inner lane and every outer_x tx lane holds 200, then 1000 words at stalled agents. Each
+    // outer_y tx lane does the same from the outer_x rx lane of its own tile.
     list.delete();
     for (int t = 0; t < TILES; t++) begin
       int x = x_neighbour(t);
@@ -1482,6 +1603,8 @@ module noc_tb;
         list.push_back(make_circuit(agent_endpoint(2 * t, k), agent_endpoint(2 * diagonal + 1, k), '{t, x, diagonal},
                                     '{k, k}));
     end
+    for (int t = 0; t < TILES; t++)
+      for (int k = 0; k < L; k++) list.push_back(make_local(agent_endpoint(2 * t + 1, k), agent_endpoint(2 * t, k)));
     foreach (list[j]) begin
       setup_circuit(list[j], HELD);
       sink_rate[list[j].destination] = 0;
@@ -1490,16 +1613,19 @@ module noc_tb;
     wait_sources(list);
     wait_cycles(60);
     foreach (list[j]) check_circuit_registers(list[j]);
+    expect_outer_y(200);
     foreach (list[j]) start_source(list[j].source, HELD - 200, 100);
     wait_sources(list);
     wait_cycles(60);
     foreach (list[j]) check_circuit_registers(list[j]);
+    expect_outer_y(HELD);
     for (int t = 0; t < TILES; t++) check_read(tile_address(t, ERROR_OFFSET));
 
     // sinks drain, every credit on time
     foreach (list[j]) sink_rate[list[j].destination] = 100;
     wait_idle(8000);
     foreach (list[j]) check_circuit_registers(list[j]);
+    expect_outer_y(0);
     for (int t = 0; t < TILES; t++) check_read(tile_address(t, ERROR_OFFSET));
     foreach (list[j]) teardown_circuit(list[j].source);
   endtask
