@@ -1,0 +1,947 @@
+Carnelian-NOC integration
+=========================
+
+``carnelian_noc`` goes into the chip as one hardened block of 2,648.68 x
+2,414.00 um (6.394 mm2) in sky130, built from sky130_fd_sc_hd cells and
+sky130_sram_macros. Four copies of the hardened router tile ``noc_tile`` stand
+in a 2x2 quad in its middle, and eight 512x32 SRAM stream buffers stand around
+them. The block level also holds the egress FIFOs, the configuration port and
+the clock and reset distribution. It is timed for 110 MHz at the slow corner
+(ss, 1.60 V, 100 C). Its ports, registers and protocols are those of the
+Carnelian-NOC interface, and its floorplan, clocking and budgets are derived
+in the Carnelian-NOC specification.
+
+Every figure here comes from the layout of commit e0ed795 as built by ``make
+signoff THREADS=6`` from a clean checkout, unless another run is named. That
+run is called the clean run below (run record Tile and block, routed and signed
+off, section Clean run of make signoff). It gave SIGNOFF PASS for ``noc_tile``
+and ``carnelian_noc``, and flat timing, the clock check, the floorplan check,
+the scan shift simulation and the reset checks all passed. Figures that rest on
+the tile's abstract or on the SRAM's typical-only timing view are marked as
+estimates.
+
+Requirements of the block
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Requirement
+   * - Supply
+     - One supply pair, ``VDD`` and ``VSS``, at 1.80 V nominal. Timing is
+       signed off from 1.60 V (ss, 100 C) to 1.95 V (ff, -40 C). The chip's
+       grid joins the block's met5 straps at its west and east edges (Power
+       connection, below).
+   * - Clocks
+     - ``net_clk`` at 110 MHz, the four cluster clocks ``cluster_<pos>_clk``
+       at up to 110 MHz and ``cfg_clk`` at up to 50 MHz, asynchronous to each
+       other. Every clock that a reset reaches must run while that reset is
+       low.
+   * - Resets
+     - ``net_rst_n``, ``cluster_<pos>_rst_n`` and ``cfg_rst_n``, active low and
+       synchronized inside the block, each held low for at least its minimum
+       time (Reset and start-up, below).
+   * - Test controls
+     - ``scan_mode`` and ``scan_en`` at 0 in functional use.
+   * - Boundary
+     - The budgets assume that each input is driven as by a
+       ``sky130_fd_sc_hd__buf_4`` and that each output sees 15 fF. The block's
+       constraints limit every net, ports included, to an edge of 0.5 ns. Each
+       input pin drives one buffer at the pin, and each output pin is driven by
+       a buffer at the pin.
+   * - Routing
+     - No chip wire may cross the block. Its abstract blocks the wells, li1
+       and met1 to met5 over the whole die.
+   * - Port timing
+     - The budgets below, counted from the mean clock arrival at the block's
+       registers.
+
+The testbench ran the cluster clocks at the period of ``net_clk`` and at 110,
+93, 75 and 52 MHz, and ``cfg_clk`` at 50 MHz. Cluster clocks faster than
+``net_clk`` and ``cfg_clk`` below 50 MHz were not tested (verification plan,
+Not tested).
+
+Views
+-----
+
+``make handoff pin-order`` writes the block's views to ``build/handoff`` and
+the tile's to ``build/handoff/noc_tile``. None of them is committed except the
+pin order tables. The block's netlist and parasitics hold the tiles as
+instances of ``noc_tile``, so the tile's netlist and parasitics are handed off
+with them and are read once for each of ``u_tile_nw``, ``u_tile_ne``,
+``u_tile_se`` and ``u_tile_sw`` (``read_spef -path``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - Files
+     - Made from
+   * - Layout
+     - ``carnelian_noc.gds``
+     - The block's final GDS merged with KLayout (``scripts/merge_gds.py``)
+       with the tile's final GDS and the kit's SRAM GDS. A tile or SRAM cell
+       that the block's stream holds empty is filled from its own file, and
+       standard cells are kept from the block's stream. For the present views
+       the tile and SRAM layouts were already in the block's stream and were
+       kept.
+   * - Abstract
+     - ``carnelian_noc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the block's routed
+       database: class BLOCK, every pin with its shapes and antenna figures,
+       and one obstruction over the die on each layer that the block uses.
+   * - Timing models
+     - ``carnelian_noc_slow.lib``, ``carnelian_noc_fast.lib``
+     - ``write_timing_model``, one timing session of the flat design per
+       corner: the routed netlists of the block and the tile, both levels'
+       parasitics at that corner and the ``func`` constraints without their
+       ``set_driving_cell`` lines, whose delay would otherwise enter every arc.
+       ``scan_en`` is left free in these sessions, so the models keep its arcs.
+   * - Netlists
+     - ``carnelian_noc.v``, ``noc_tile/noc_tile.v``
+     - The routed netlists of the block and the tile.
+   * - Parasitics
+     - ``carnelian_noc_slow.spef``, ``carnelian_noc_fast.spef``,
+       ``noc_tile/noc_tile_slow.spef``, ``noc_tile/noc_tile_fast.spef``
+     - The router's extraction of each level's routed database with the kit's
+       maximum-RC rules (slow) and minimum-RC rules (fast).
+   * - Constraints
+     - ``carnelian_noc.func.sdc``, ``carnelian_noc.shift.sdc``
+     - ``write_sdc`` from a timing session of the final layout and its
+       extracted parasitics, one per mode. The port budgets, which
+       ``constraints/carnelian_noc.<mode>.sdc`` counts from the mean clock
+       arrival at the registers, are resolved against that layout's clock
+       arrivals, so that each clock's budgets count from one named register
+       of the layout and each file sources nothing.
+   * - Pin order
+     - ``pin_order_<edge>.txt``, committed as
+       ``doc/pin_order/carnelian_noc_<edge>.txt``
+     - ``scripts/pin_order.tcl`` on the block's final DEF (Pins, below).
+
+The make target fails when a view is missing or empty, or when the block was
+not laid out against the abstract of the present tile run. It does not compare
+the views with each other, with flat timing or with the sign-off.
+
+Corners and modes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Parasitics
+     - Used for
+   * - slow
+     - ss, 1.60 V, 100 C
+     - kit's maximum-RC rules
+     - setup, the slow timing model and parasitics
+   * - fast
+     - ff, 1.95 V, -40 C
+     - kit's minimum-RC rules
+     - hold, the fast timing model and parasitics
+   * - typical
+     - tt, 1.80 V, 25 C
+     - kit's nominal-RC rules
+     - power, IR drop and clock slew in the sign-off, with no view handed off
+
+The SRAM has only a typical timing view (tt, 1.8 V, 25 C), which is read at
+both corners with a derate of 10% early and late instead of the 5% that holds
+for cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Test controls
+     - Setup and hold uncertainty
+   * - ``func``
+     - ``net_clk`` and cluster clocks 9.09 ns, ``cfg_clk`` 20 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - 3% of the period (0.273 and 0.6 ns), 0.05 ns
+   * - ``shift``
+     - every clock 50 ns (20 MHz)
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - 1.5 ns, 0.05 ns
+
+Estimates
+~~~~~~~~~
+
+* Every path that touches an SRAM is an estimate, because the SRAM's view is
+  typical at both corners. Each SRAM stands between block registers, so no
+  port arc passes through one, but internal paths do. The worst setup path of
+  flat timing at the fast corner ends at an SRAM's read register.
+* The block's sign-off timed the tiles by the tile's abstract (its timing views
+  and LEF), so its slacks and electrical figures at the block level are
+  estimates. The timing models, the parasitics and flat timing read the tiles'
+  routed netlists and parasitics and do not rest on the abstract.
+* The block's power and IR drop are estimates. The SRAMs' power is only what
+  their typical view and the sign-off's limits state, and each tile counts with
+  the power of the tile's own run.
+
+Budgets
+-------
+
+Block ports
+~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. For an input, the chip's data must reach the pin no later
+than the outside budget after that mean arrival. For an output, the chip has
+the outside budget from the pin to its capture register, against the mean
+arrival of the next edge. The minimum budgets of 0 ns mean that an input may
+change no earlier than the mean arrival, and that an output may change as early
+as the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 14 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, max and min (ns)
+     - Inside, after uncertainty (ns)
+   * - Agent links
+     - ``agent_<link>_rx_valid``, ``_rx_data``, ``_tx_credit`` in,
+       ``agent_<link>_rx_credit``, ``_tx_valid``, ``_tx_data`` out
+     - ``net_clk``
+     - 3.6, 0.0
+     - 5.22
+   * - Cluster ports
+     - ``cluster_<pos>_in_valid``, ``_in_data``, ``_out_ready`` in,
+       ``cluster_<pos>_in_ready``, ``_out_valid``, ``_out_data`` out
+     - ``cluster_<pos>_clk``
+     - 4.1, 0.0
+     - 4.72
+   * - Configuration port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``,
+       ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 10.0, 0.0
+     - 9.40
+   * - Scan chains 0 to 3, scan enable
+     - ``scan_in[3:0]``, ``scan_en`` in, ``scan_out[3:0]`` out
+     - ``net_clk``
+     - 3.6, 0.0
+     - 5.22
+   * - Scan chains 4 to 7
+     - ``scan_in[7:4]`` in, ``scan_out[7:4]`` out
+     - the chain's cluster clock
+     - 3.6, 0.0
+     - 5.22
+   * - Scan chain 8
+     - ``scan_in[8]`` in, ``scan_out[8]`` out
+     - ``cfg_clk``
+     - 3.6, 0.0
+     - 15.80
+   * - Resets
+     - ``net_rst_n``, ``cluster_<pos>_rst_n``, ``cfg_rst_n``
+     - the reset's own clock
+     - 3.6, 0.0
+     - at most 9.09 from the pin
+
+A reset pin feeds only the first stage of a two-flop synchronizer in its own
+domain, so it may change at any time. Its wire is bounded to one ``net_clk``
+period, and its input delay serves the hold check. ``cfg_wdata[31:16]`` drive
+nothing inside the block but carry the budget of the other configuration
+inputs. In ``shift`` every port has 10.0 ns outside and 0 ns at least, against
+clocks of 50 ns.
+
+The mean arrivals below are those of the block's own registers in the clean
+run's sign-off of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, slow (ns)
+     - Mean arrival, fast (ns)
+     - Skew of the port registers, slow (ns)
+   * - ``net_clk``
+     - 3.847
+     - 1.427
+     - 0.236 (4,100 registers)
+   * - ``cluster_nw_clk``
+     - 1.692
+     - 0.615
+     - 0.007
+   * - ``cluster_ne_clk``
+     - 1.606
+     - 0.592
+     - 0.007
+   * - ``cluster_se_clk``
+     - 1.685
+     - 0.594
+     - 0.005
+   * - ``cluster_sw_clk``
+     - 1.659
+     - 0.634
+     - 0.029
+   * - ``cfg_clk``
+     - 0.541
+     - 0.211
+     - 0.006
+
+The worst port paths of the clean run are as follows. The sign-off rows rest on
+the tile's abstract and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Paths
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - Agent links, flat timing
+     - +1.247, ``agent_sw_w_rx_data[155]`` to
+       ``u_tile_sw/u_crossbar.input_data[315]``
+     - +0.128, ``agent_ne_n_rx_data[15]`` to
+       ``u_tile_ne/u_crossbar.input_data[15]``
+   * - Block inputs, sign-off (estimate)
+     - +0.291, ``net_rst_n`` to ``u_net_reset_sync.u_sync.first_stage``
+     - +0.056, ``scan_in[8]`` to the scan data pin of
+       ``u_cfg_port.cfg_rdata[25]``
+   * - Block outputs, sign-off (estimate)
+     - +0.373, ``g_buffer[6].u_fifo.rd_binary[0]`` to
+       ``cluster_sw_out_data[19]``
+     - +0.244, ``u_cfg_port.cfg_rdata[23]`` to ``cfg_rdata[23]``
+
+Block clocks
+~~~~~~~~~~~~
+
+The specification budgets 2.0 ns for the trunk from ``net_clk`` to the tile
+clock pins and 1.5 ns for the tile's tree, at most 4.0 ns of insertion against
+a limit of 6.0 ns, 0.8 ns of skew across both levels and 0.3 ns within a tile
+(Carnelian-NOC specification, Clocks and timing budgets). The clean run's
+clock check measured the following across the block and its four tiles at the
+slow corner. The last figure of each insertion range carries the late derate
+of 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion, earliest to latest (ns)
+     - Skew across both levels (ns)
+     - Skew within a tile (ns)
+   * - ``net_clk``
+     - 13,140
+     - 3.440 to 3.876 (4.070)
+     - 0.436
+     - 0.142
+   * - ``cluster_nw_clk``
+     - 597
+     - 1.657 to 1.861 (1.954)
+     - 0.204
+     - 0.034
+   * - ``cluster_ne_clk``
+     - 597
+     - 1.566 to 1.818 (1.909)
+     - 0.253
+     - 0.034
+   * - ``cluster_se_clk``
+     - 597
+     - 1.631 to 1.870 (1.963)
+     - 0.239
+     - 0.034
+   * - ``cluster_sw_clk``
+     - 597
+     - 1.579 to 1.976 (2.075)
+     - 0.397
+     - 0.034
+   * - ``cfg_clk``
+     - 76
+     - 0.508 to 0.520 (0.546)
+     - 0.012
+     -
+
+At the fast corner ``net_clk`` arrives from 1.257 to 1.406 ns (1.476 ns) with
+0.149 ns of skew. In flat timing's worst agent-link path at the slow corner the
+trunk reaches the clock pin of ``u_tile_nw`` at 2.03 ns with the late derate.
+The tile's tree takes 1.62 to 1.85 ns (Tile, below), more than its 1.5 ns
+share, so the latest arrival with the late derate exceeds the 4.0 ns
+budget by 0.07 ns. The limit of 6.0 ns and both skew limits are met.
+
+Block power grid, area and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Clean run, sign-off of the block
+   * - Static IR drop, ``VDD``
+     - 1.8%
+     - 0.104% (1.88 mV) at the SRAM of buffer 0, (361.55, 2179.93) um
+       (estimate)
+   * - Static IR drop, ``VSS``
+     - 1.8%
+     - 0.120% (2.16 mV) at ``u_tile_ne``, (1605.86, 1542.24) um (estimate)
+   * - Die
+     - 7 mm2
+     - 2,648.68 x 2,414.00 um, 6.394 mm2
+   * - Core
+     -
+     - 2,608.20 x 2,401.76 um
+   * - Placed instances and standard-cell area, tiles' contents aside
+     -
+     - 36,555, 388,013 um2
+   * - Macros
+     -
+     - four tiles and eight SRAMs, 3,578,912 um2
+   * - Utilization, routed
+     -
+     - 64.0% of the core, macros counted
+
+IR drop is given as a share of the 1.8 V supply, at the power of the workload
+below. Power was taken at the typical corner (tt, 1.80 V, 25 C) on the workload
+run of the testbench (``+test=workload +seed=1``, 63.9 us), with activity from
+a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Block-level cells
+     - 80.7 (clock 17.3, sequential 24.0, combinational 39.5)
+     - the block's layout
+   * - Four tiles
+     - 129.8
+     - 32.46 mW each, from the tile's own run (estimate)
+   * - Eight SRAMs, by their view
+     - 48.8
+     - 6.10 mW each from the typical view at the workload's activity (estimate)
+   * - Eight SRAMs, by the sign-off limits
+     - 48.0
+     - 6.0 mW each, which the block's limits give for the SRAM (estimate)
+   * - Total
+     - 307.4
+     - about 171 mA at 1.8 V (estimate)
+
+The sign-off adds the 6.0 mW per SRAM of its limits to the power that the
+SRAM's view gives, so the SRAMs may be counted twice. Without the added
+48.0 mW the block draws 259.4 mW.
+
+Tile
+~~~~
+
+The tile is placed four times by the block and is not seen by the chip, but
+its budgets set part of the block's. Its port budgets count from the mean
+arrival of its own clocks at its registers, 60% of the period outside the tile
+and at least 0.2 ns (``constraints/noc_tile.func.sdc``, and the
+``[[timing.port]]`` entries of ``signoff/noc_tile.toml``). Names are in the
+tile's own frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 14 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, max and min (ns)
+     - Inside, after uncertainty (ns)
+   * - Links
+     - ``<link>_rx_valid``, ``_rx_data``, ``_tx_credit`` in,
+       ``<link>_rx_credit``, ``_tx_valid``, ``_tx_data`` out, for
+       ``outer_y``, ``outer_x``, ``inner_x`` and ``inner_y``
+     - ``net_clk``
+     - 5.45, 0.2
+     - 3.36
+   * - Egress lanes
+     - ``egress_credit`` in, ``egress_valid``, ``egress_data`` out
+     - ``net_clk``
+     - 5.45, 0.2
+     - 3.36
+   * - Configuration
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_rdata`` out
+     - ``net_clk``
+     - 5.45, 0.2
+     - 3.36
+   * - Ingress lanes
+     - ``ingress_valid``, ``ingress_data`` in
+     - ``ingress_clk``
+     - 5.45, 0.2
+     - 3.36
+   * - Ingress ready
+     - ``ingress_ready`` out
+     - ``ingress_clk``
+     - 5.0, 0.2
+     - 3.82
+   * - Resets
+     - ``net_rst_n``, ``ingress_rst_n``
+     - own clock
+     - 5.45, 0.2
+     - 3.36
+   * - Scan
+     - ``scan_in[3:0]``, ``scan_out[3:0]`` on ``net_clk``, ``scan_in[4]``,
+       ``scan_out[4]`` on ``ingress_clk``, ``scan_en`` on both
+     - as given
+     - 5.45, 0.2
+     - 3.36
+
+``ingress_ready`` is decoded from the FIFO pointers without a register, so it
+gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. In
+``shift`` every tile port has 30.0 ns outside and 0.2 ns at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget or limit
+     - Clean run
+   * - Setup, ``func``, slow, sign-off
+     - 0 ns
+     - +0.345 ns, ``g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
+       ``g_ingress[1].u_ingress.credit_count[9]``
+   * - Hold, ``func``, fast, sign-off
+     - 0 ns
+     - +0.144 ns, ``u_crossbar.g_output[1].lane_data[8]`` to the scan data
+       pin of ``u_crossbar.input_data[53]``
+   * - Flat timing of the tile alone
+     - 0 ns
+     - setup +0.117 ns (slow), hold +0.143 ns (fast)
+   * - ``net_clk`` insertion from the tile pin, slow
+     - 1.5 ns
+     - 1.622 to 1.764 ns (1.852 ns late), clock check
+   * - ``net_clk`` skew within the tile, slow
+     - 0.3 ns
+     - 0.142 ns, clock check
+   * - ``ingress_clk`` insertion and skew, slow
+     - 0.3 ns of skew
+     - 0.887 to 0.921 ns (0.967 ns late), skew 0.034 ns, clock check
+   * - Mean arrival at the registers, slow
+     -
+     - ``net_clk`` 1.686 ns, ``ingress_clk`` 0.908 ns, sign-off
+   * - Static IR drop, ``VDD``
+     - 1.2%
+     - 0.081% (1.45 mV) at ``input442``, (5.29, 639.20) um
+   * - Static IR drop, ``VSS``
+     - 1.2%
+     - 0.052% (0.94 mV) at ``input641``, (180.32, 641.92) um
+   * - Die
+     - 500.94 x 650.08 um, fixed
+     - 500.94 x 650.08 um, 0.3257 mm2
+   * - Core
+     -
+     - 491.74 x 639.20 um
+   * - Cells
+     -
+     - 23,571 placed, 211,543 um2
+   * - Utilization
+     - 58% at the floorplan
+     - 69.0% routed
+   * - Power on the workload, typical corner
+     -
+     - 32.46 mW (clock 5.70, sequential 13.18, combinational 13.58)
+
+The tile's sign-off fed its grid at its five ``VDD`` and five ``VSS`` met4
+straps. The block's IR drop reaches down to the tile's met4 straps, and the
+tile's own begins there, so the two add at worst to 0.19% on ``VDD`` and 0.17%
+on ``VSS`` against the 3% per rail that the specification shares between the
+levels (1.2% tile, 1.8% block).
+
+Pins
+----
+
+The block has 3,379 signal pins and its two supply pins. Pins stand on a grid
+of half a routing track, each at least 1.5 tracks from the next pin of its
+layer on its edge (met2 0.69 um, met3 1.02 um, met4 1.38 um), and only in the
+openings between the SRAMs. The order of every pin on each edge is given by
+``doc/pin_order/carnelian_noc_<edge>.txt`` for ``north``, ``east``, ``south``
+and ``west``. Those tables are generated by ``make pin-order`` from the
+block's final DEF and say so in their heading. Their columns are the order
+along the edge, the pin, its layer and its offset in um, which is the pin
+centre's x on the north and south edges and its y on the east and west edges,
+in the block's frame with the origin at the die's south-west corner. North and
+south are listed from the west end, east and west from the north end.
+
+The summary below is read from the present ``build/handoff/pin_order_*.txt``,
+written from the final DEF of the clean run's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 42 10 26
+
+   * - Edge
+     - Layers
+     - Interface, in order
+     - Pins
+     - Offset (um)
+   * - North
+     - met2, met4
+     - ``cluster_nw`` port, clock and reset among its first pins
+     - 138
+     - 704.26 to 767.74
+   * -
+     -
+     - ``agent_nw_n``
+     - 340
+     - 783.61 to 981.64
+   * -
+     -
+     - ``agent_ne_n``
+     - 340
+     - 1,667.04 to 1,863.46
+   * - East
+     - met3
+     - ``cluster_ne`` port: clock, reset, valid and ready of both lanes, data
+       bits 0 to 42
+     - 96
+     - 1,970.64 to 1,873.74
+   * -
+     -
+     - ``agent_ne_e``, except ``agent_ne_e_rx_data[154]``
+     - 339
+     - 1,872.04 to 1,416.44
+   * -
+     -
+     - ``agent_ne_e_rx_data[154]``, then ``agent_se_e``
+     - 341
+     - 997.56 to 539.92
+   * -
+     -
+     - ``cluster_ne`` port, in and out data bits 43 to 63
+     - 42
+     - 538.90 to 497.08
+   * - South
+     - met2, met4
+     - ``net_clk`` (met2) and ``net_rst_n`` (met4)
+     - 2
+     - 704.26
+   * -
+     -
+     - configuration port with ``cfg_clk`` and ``cfg_rst_n``
+     - 85
+     - 704.95 to 744.28
+   * -
+     -
+     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - 744.97 to 753.48
+   * -
+     -
+     - ``agent_sw_s``
+     - 340
+     - 783.61 to 981.64
+   * -
+     -
+     - ``agent_se_s``
+     - 340
+     - 1,667.04 to 1,863.46
+   * -
+     -
+     - ``cluster_se`` port, clock last
+     - 138
+     - 1,880.25 to 1,944.42
+   * - West
+     - met3
+     - ``cluster_sw`` port, in and out data bits 42 to 63
+     - 44
+     - 1,916.92 to 1,873.06
+   * -
+     -
+     - ``agent_nw_w``, except ``agent_nw_w_rx_data[154]``
+     - 339
+     - 1,872.04 to 1,416.44
+   * -
+     -
+     - ``agent_nw_w_rx_data[154]``, then ``agent_sw_w``
+     - 341
+     - 997.56 to 539.92
+   * -
+     -
+     - ``cluster_sw`` port: data bits 0 to 41, valid and ready, reset, clock
+     - 94
+     - 538.56 to 443.70
+
+Note that the east and west cluster ports are split across both openings of
+their edge, and that bit 154 of the ``rx_data`` of ``agent_ne_e`` and
+``agent_nw_w`` stands in the lower opening, beside the other tile's link.
+
+``net_clk`` enters on met2 at the west end of the south edge's south-west
+opening, x = 704.26 um, just east of the south-west corner SRAM. From there a
+buffered trunk runs through the south band and the middle channel to the
+centre of the quad, where it feeds the four tile clock pins. The cluster clocks
+enter at the ends of their ports: ``cluster_nw_clk`` on the north edge at
+x = 704.26 um (met2), ``cluster_ne_clk`` on the east edge at y = 1,970.64 um,
+``cluster_se_clk`` on the south edge at x = 1,944.42 um (met2) and
+``cluster_sw_clk`` on the west edge at y = 443.70 um. ``cfg_clk`` is on the
+south edge at x = 704.95 um (met2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Inputs
+     - Outputs
+   * - ``net_clk``
+     - ``agent_<link>_rx_valid``, ``_rx_data``, ``_tx_credit``,
+       ``scan_in[3:0]``, ``scan_en``, ``net_rst_n``
+     - ``agent_<link>_rx_credit``, ``_tx_valid``, ``_tx_data``,
+       ``scan_out[3:0]``
+   * - ``cluster_<pos>_clk``
+     - ``cluster_<pos>_in_valid``, ``_in_data``, ``_out_ready``,
+       ``cluster_<pos>_rst_n``, ``scan_in[4+p]``
+     - ``cluster_<pos>_in_ready``, ``_out_valid``, ``_out_data``,
+       ``scan_out[4+p]``
+   * - ``cfg_clk``
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rst_n``,
+       ``scan_in[8]``
+     - ``cfg_ack``, ``cfg_rdata``, ``scan_out[8]``
+   * - none
+     - ``scan_mode``, held static in each mode
+     -
+
+``p`` is 0 for ``nw``, 1 for ``ne``, 2 for ``se`` and 3 for ``sw``.
+
+Power connection
+----------------
+
+The block's supply pins are its met5 straps. They run east and west across the
+whole die, 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 60 um, and
+end on the west and east edges. The chip's grid must join them there with met5
+straps on the same pitch. The straps cross the tiles and the SRAMs and join
+their met4 supply pins by via4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps reaching both edges
+     - Centres (y, um)
+   * - ``VSS``
+     - 40
+     - 15.44 + 60k, k from 0 to 39 (15.44 to 2,355.44)
+   * - ``VDD``
+     - 40
+     - 45.44 + 60k, k from 0 to 39 (45.44 to 2,385.44)
+
+The pins also hold five met5 shapes that end inside the die. ``VDD`` has them
+at y = 8.50 um and 2,395.30 um and ``VSS`` at y = 2,398.70 um, each from x =
+20.24 to 2,628.44 um, and ``VDD`` at y = 1,205.30 um (x from 790.76 to
+1,895.44 um) and ``VSS`` at y = 1,210.39 um (x from 740.62 to 1,845.30 um).
+They are joined to the rest of the grid inside the block and cannot be reached
+from the chip, because the abstract blocks met5 over the die.
+
+Inside the block a met1 rail follows every row and met4 straps, 1.6 um wide,
+run north and south at the tile's pitch of 100.28 um for each net, in line with
+the north-west tile's columns (``flow/carnelian_noc/pdn.tcl``). The tile's own
+grid has met1 rails and met4 straps of 1.6 um every 100.28 um for each net
+(``flow/noc_tile/pdn.tcl``, ``flow/noc_tile/straps.tcl``). Its met4 straps
+are its supply pins.
+
+The static IR drop was measured with ideal supplies over all 123 ``VDD`` and
+122 ``VSS`` met5 pin shapes at once, each along its whole length, the inner
+shapes above included. It therefore covers the drop from met5 down to the
+cells only. The drop along the met5 straps from the edges where the chip feeds
+them, the chip's grid and its bumps or pads are not in the figure. No bump or
+pad plan is known here.
+
+Reset and start-up
+------------------
+
+Every reset pin is synchronized into each domain that it reaches and acts
+synchronously there. A reset must be held low for at least 8 cycles of every
+clock that it reaches, and those clocks must run while it is low (Carnelian-NOC
+interface, Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Minimum low time
+     - At 110 MHz, and ``cfg_clk`` at 50 MHz
+   * - ``net_rst_n``
+     - ``net_clk``, the four cluster clocks, ``cfg_clk``
+     - 8 cycles of the slowest of these clocks
+     - 160 ns
+   * - ``cluster_<pos>_rst_n``
+     - its cluster clock, ``net_clk``
+     - 8 cycles of the slower of the two
+     - 72.7 ns
+   * - ``cfg_rst_n``
+     - ``cfg_clk``, ``net_clk``
+     - 8 cycles of ``cfg_clk``, which must be no faster than ``net_clk``
+     - 160 ns
+
+The block expects no order among its resets. Resets that overlap act as each
+would alone, and each FIFO and the configuration handshake leave reset when
+the last of their resets has ended on both sides. At power-up the clocks are
+started with ``scan_mode`` and ``scan_en`` at 0, and every reset is held low
+for its minimum time. The testbench held each reset for exactly its minimum
+time, alone, all six together and from random inputs, and all those runs
+passed in the clean run.
+
+Around a network reset:
+
+* The chip's agents are reset by the same ``net_rst_n``. An agent source
+  clears its credit counter, and an agent sink empties its buffer without
+  returning credits for it.
+* Agents hold ``valid`` and ``credit`` low while ``net_rst_n`` is low and for
+  8 ``net_clk`` cycles after it rises. The block ignores ``rx_valid`` and
+  ``tx_credit`` during the reset and keeps ``rx_credit`` and ``tx_valid`` low.
+* An agent source sends again only after software has set up a circuit and the
+  agent's counter has been loaded with the destination's depth.
+* Clusters see ``in_ready`` and ``out_valid`` low. The words in the ingress and
+  egress FIFOs are discarded, ``cluster_<pos>_out_data`` is undefined while
+  ``out_valid`` is low, and a cluster sends again when ``in_ready`` rises.
+* The configuration port takes no request while the network side is in reset.
+  An access that meets the reset is acknowledged either normally or with
+  ``0xFFFFFFFF``, and the registers hold their reset values afterwards.
+
+A cluster reset keeps the circuits, the ingress credit counters and the words
+in the stream buffers, and discards the words in the cluster's four FIFOs. A
+configuration reset keeps circuits and registers. A write that the network
+side had already received when the reset reached it takes effect, and software
+reads the register back to learn which. A request held high through every
+cycle of a configuration reset is not taken until ``cfg_req`` has been seen
+low. The Carnelian-NOC interface, section Resets, gives every case.
+
+Test
+----
+
+Every flip-flop is a mux-D scan flip-flop. No chain crosses a clock domain and
+none is inverted. The block's chains 0 to 3 run through the four tiles' network
+chains in the order ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``, ``u_tile_sw``
+and then through 1,302 block flip-flops each. Chain ``4+p`` runs through tile
+``p``'s ingress chain and the 48 block flip-flops of its cluster's clock.
+Chain 8 holds the 76 ``cfg_clk`` flip-flops. The lengths below were measured
+by the scan shift simulation of the clean run (``make check-scan-shift``),
+which shifted a marker through every chain of the routed netlists with the
+kit's cell models and no delays, every clock driven from one 50 ns clock, every
+reset high and ``scan_mode`` and ``scan_en`` at 1. All chains passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block chain
+     - Clock
+     - Flip-flops
+     - Tile chain
+   * - 0, 1, 2
+     - ``net_clk``
+     - 3,270 each
+     - 0, 1, 2, 492 flip-flops each
+   * - 3
+     - ``net_clk``
+     - 3,314
+     - 3, 503 flip-flops
+   * - 4, 5, 6, 7
+     - ``cluster_nw_clk``, ``cluster_ne_clk``, ``cluster_se_clk``,
+       ``cluster_sw_clk``
+     - 597 each
+     - 4 (``ingress_clk``), 549 flip-flops
+   * - 8
+     - ``cfg_clk``
+     - 76
+     -
+
+The block holds 15,588 scan flip-flops. Loading the longest chain takes 3,314
+shift cycles, 165.7 us at 20 MHz.
+
+In ``shift`` every clock runs at 20 MHz, ``scan_mode`` is 1 and ``scan_en`` is
+1 (``constraints/carnelian_noc.shift.sdc``). Every reset pin must be held high
+while the chains shift, because with ``scan_mode`` at 1 the reset synchronizers
+pass their input straight through. ``scan_en`` forces every clock gate open.
+Each scan port has 10 ns outside the block against its chain's clock, and
+crossings between registers of different clocks are bounded to 9.09 ns as in
+``func``. Flat timing of ``shift`` in the clean run gave setup +0.900 ns at the
+slow corner and hold +0.056 ns at the fast corner.
+
+``scan_en`` is constant in each mode's constraints (0 in ``func``, 1 in
+``shift``), so neither the sign-off nor flat timing times its transitions. The
+layout flow and the timing models leave it free, with 3.6 ns outside the block
+on ``net_clk``, so its arcs in the models hold it to the functional budget. No
+capture mode is defined, and the capture cycles between shifts were neither
+constrained nor timed.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the block and its four tiles as one design, from the
+routed netlists of both levels, their parasitics from the kit's maximum-RC
+(slow) or minimum-RC (fast) rules, and the block's constraints of each mode.
+The figures below are those of the clean run. Every session passed, with no
+negative slack and no failure line. The release run will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 29 10 35
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Worst setup path
+     - Hold (ns)
+     - Worst hold path
+   * - ``func``
+     - slow
+     - +0.117
+     - ``u_tile_se/g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
+       ``u_tile_se/g_ingress[1].u_ingress.credit_count[9]``
+     - +0.314
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+   * - ``func``
+     - fast
+     - +3.287 (estimate)
+     - ``g_buffer[4].u_buffer.u_sram.u_macro/dout1[25]`` to
+       ``g_buffer[4].u_buffer.fifo_data[25]``
+     - +0.056
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+   * - ``shift``
+     - slow
+     - +0.900
+     - ``u_tile_ne/ingress_reset_n`` to
+       ``u_tile_ne/g_ingress[1].u_ingress.credit_count[9]``
+     - +0.314
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+   * - ``shift``
+     - fast
+     - +6.805
+     - ``block_cluster_rst_n[0]`` to ``g_buffer[1].u_fifo.memory[0][19]``
+     - +0.056
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+
+The script writes the worst slack of each session and the worst path through
+the agent links, the inner links and egress lane 1, but not the path of the
+worst slack itself. The start and end points above come from ``report_checks``
+on the same netlists, parasitics and constraints, which gave the same slacks.
+The worst hold path of every session is a scan input, whose minimum input delay
+is 0 ns.
+
+Not measured
+------------
+
+* The IR drop with the supply fed only where the chip can feed it, at the ends
+  of the met5 straps. The drop along the straps, in the chip's grid and in its
+  bumps or pads is not in the 0.12%.
+* Dynamic IR drop and current density.
+* Power at the slow and fast corners, power in ``shift``, and glitch power.
+* The SRAM's timing at the slow and fast corners, for which no view exists.
+* Crosstalk.
+* The capture cycles of scan test, and test coverage. No patterns were made.
+* Design rules and LVS of the merged GDS as one layout. The block's checks took
+  the tiles and the SRAMs as black boxes, the tile's own sign-off checked the
+  tile, and the SRAM is the kit's. Metal density was not checked at either
+  level.
+* The hand-off views against each other and against flat timing. No chip-level
+  trial of them was made.
+* The antenna effect of the chip's wires into the block's pins. The abstract
+  gives each input's antenna gate area on one layer only (met4 for
+  ``agent_ne_e_rx_data[0]``, for example). The tile's abstract had the same
+  form, and the router's antenna check then passed block wires into tile
+  inputs that the sign-off's check failed (run record Tile and block, routed
+  and signed off), so the chip's antenna check is best run on its GDS.
