@@ -50,7 +50,7 @@ ci: ci-tile ci-block ci-checks bench
 	@echo "ci: every step passed"
 
 # the whole sign-off: each level built to GDS and judged, one level at a time, then the project's own checks
-# (a release adds SIGNOFF_ARGS="--release --record")
+# (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-tile signoff-block signoff-scripts
 signoff: signoff-tile signoff-block signoff-scripts
@@ -58,6 +58,13 @@ signoff-tile: noc_tile-gds
 	signoff run signoff/noc_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-block: signoff-tile carnelian_noc-gds
 	signoff run signoff/carnelian_noc.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The release bars, on the layouts that make signoff built. They compare the figures with runs/signoff.csv,
+# which a run of make signoff with --record must have written and the commit must hold.
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/noc_tile.toml -j $(THREADS) --release
+	signoff run signoff/carnelian_noc.toml -j $(THREADS) --release
 
 # every script runs even when one before it fails
 SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist \

@@ -75,7 +75,8 @@ Verilator and the tools named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make test` | the test command of continuous integration: both levels' flows through GDS, their gates, early constraint checks and equivalence proofs, the floorplan, reset, flow-gate, equivalence and scan shift checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
 | `make noc_tile-gds`, `make carnelian_noc-gds` | the layout of each level |
-| `make signoff` | each level built to GDS and given the whole sign-off, tile first, then flat timing, the clock check, the floorplan check, the scan shift simulation, the reset checks and the hand-off views with their checks (a release: `SIGNOFF_ARGS="--release --record"`) |
+| `make signoff` | each level built to GDS and given the whole sign-off, tile first, then flat timing, the clock check, the floorplan check, the scan shift simulation, the reset checks and the hand-off views with their checks (`SIGNOFF_ARGS=--record` writes its figures to runs/signoff.csv) |
+| `make signoff-release` | the release bars at both levels on the layouts that `make signoff` built, against the recorded figures |
 | `make flat-timing clock-check` | flat timing and clock insertion and skew across both levels |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and each edge's pin order (doc/pin_order), with the constraints loaded alone and the abstracts checked against the pin order |
 | `make handoff-timing` | the block timed from its hand-off files alone, against flat timing |
