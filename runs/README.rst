@@ -196,3 +196,36 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Tile and block, routed and signed off
+   * - noc_tile T1, fitted wire values, 0.1 ns margin
+     - dc7a48c with fitted values
+     - tile
+     - sign-off timing and electrical, failed (electrical)
+     - -0.028
+     - -0.097
+     - +0.101
+     - 36,487
+     - 0
+     - 0.3257
+     - Wire RC against the sign-off extraction
+   * - noc_tile T2, fitted wire values, 0.2 ns margin
+     - dc7a48c with fitted values
+     - tile
+     - sign-off timing and electrical, failed (electrical)
+     - +0.058
+     - 0.000
+     - +0.075
+     - 36,140
+     - 0
+     - 0.3257
+     - Wire RC against the sign-off extraction
+   * - carnelian_noc B1, fitted wire values, slew 15%, setup 0.1 ns
+     - 10e98ad
+     - block
+     - sign-off timing and electrical, passed
+     - +0.286
+     - 0.000
+     - +0.056
+     - 22
+     - 0
+     - 6.394
+     - Wire RC against the sign-off extraction
