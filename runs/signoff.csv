@@ -1,18 +1,18 @@
 name,figure,value
 carnelian_noc,bench_lane_rate_permille,1000
-carnelian_noc,cell_area_um2,388013
+carnelian_noc,cell_area_um2,383305
 carnelian_noc,core_area_um2,6.26427e+06
 carnelian_noc,die_area_um2,6.39391e+06
 carnelian_noc,excepted_endpoints,13873
 carnelian_noc,exceptions,21
-carnelian_noc,hold_slack_ns,0.055788
+carnelian_noc,hold_slack_ns,0.053345
 carnelian_noc,max_delays_ns,9.09
 carnelian_noc,period_ns,9.09
-carnelian_noc,power_mw,307.38
-carnelian_noc,setup_slack_ns,0.290625
+carnelian_noc,power_mw,306.228
+carnelian_noc,setup_slack_ns,0.300202
 carnelian_noc,synth_cells,16822
 carnelian_noc,timed_endpoints,32332
-carnelian_noc,wire_length_um,4.16719e+06
+carnelian_noc,wire_length_um,4.19647e+06
 noc_tile,bench_lane_rate_permille,1000
 noc_tile,cell_area_um2,211543
 noc_tile,core_area_um2,314320
