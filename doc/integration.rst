@@ -11,13 +11,23 @@ the clock and reset distribution. It is timed for 110 MHz at the slow corner
 Carnelian-NOC interface, and its floorplan, clocking and budgets are derived
 in the Carnelian-NOC specification.
 
-Every figure here comes from the layout of commit e0ed795 as built by ``make
-signoff THREADS=6`` from a clean checkout, unless another run is named. That
-run is called the clean run below (run record Tile and block, routed and signed
-off, section Clean run of make signoff). It gave SIGNOFF PASS for ``noc_tile``
-and ``carnelian_noc``, and flat timing, the clock check, the floorplan check,
-the scan shift simulation and the reset checks all passed. Figures that rest on
-the tile's abstract or on the SRAM's typical-only timing view are marked as
+This document describes release 1.0. Every figure here comes from the release
+run (make signoff at a7b29ef from a clean checkout, and make signoff-release at
+7a2a80e), unless another run is named. ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` built both levels to GDS from an empty build folder and
+gave SIGNOFF PASS for ``noc_tile`` and ``carnelian_noc``. Flat timing, the
+clock check, the floorplan check, the scan shift simulation, the reset checks,
+the hand-off views, the hand-off constraint and abstract checks and the
+hand-off timing all passed after it. Its figures were committed at 7a2a80e, and
+``make signoff-release`` then judged the same layouts with the release bars and
+gave SIGNOFF PASS at both levels, its record check included.
+
+The tile's layout is that of commit e0ed795, from the same netlist. The block
+was laid out again. Its flow now estimates wires with values fitted to the
+sign-off's extraction and repairs slews with 15% and setup with 0.1 ns to
+spare, in place of 40% and 0.3 ns, and the tile keeps its own settings (run
+record Wire RC against the sign-off extraction). Figures that rest on the
+tile's abstract or on the SRAM's typical-only timing view are marked as
 estimates.
 
 Requirements of the block
@@ -59,19 +69,26 @@ Requirements of the block
        registers.
 
 The testbench ran the cluster clocks at the period of ``net_clk`` and at 110,
-93, 75 and 52 MHz, and ``cfg_clk`` at 50 MHz. Cluster clocks faster than
-``net_clk`` and ``cfg_clk`` below 50 MHz were not tested (verification plan,
-Not tested).
+93, 75 and 52 MHz, and ``cfg_clk`` at 50 MHz. It pairs every input of each tile
+with every output lane and checks the words and the credit return of each
+pairing, and it takes the ``INFLIGHT`` count of every ``outer_y`` tx lane past
+127 and reads it exactly (verification plan, Runs). Its twelve runs took 15.5 s
+at the block level in the release run's bench check, within the 40 s that the
+sign-off allows. Cluster clocks faster than ``net_clk`` and ``cfg_clk`` below
+50 MHz were not tested (verification plan, Not tested).
 
 Views
 -----
 
-``make handoff pin-order`` writes the block's views to ``build/handoff`` and
-the tile's to ``build/handoff/noc_tile``. None of them is committed except the
-pin order tables. The block's netlist and parasitics hold the tiles as
-instances of ``noc_tile``, so the tile's netlist and parasitics are handed off
-with them and are read once for each of ``u_tile_nw``, ``u_tile_ne``,
-``u_tile_se`` and ``u_tile_sw`` (``read_spef -path``).
+``make handoff`` writes the block's views to ``build/handoff`` and the tile's
+to ``build/handoff/noc_tile``, loads each hand-off constraints file alone and
+checks both abstracts against the pin order tables. None of the views is
+committed except the pin order tables. The block's netlist and parasitics hold
+the tiles as instances of ``noc_tile``, so the tile's netlist and parasitics
+are handed off with them and are read once for each of ``u_tile_nw``,
+``u_tile_ne``, ``u_tile_se`` and ``u_tile_sw`` (``read_spef -path``). File
+names below are those of the block, and the tile's are the same with
+``noc_tile`` in ``noc_tile/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,19 +104,30 @@ with them and are read once for each of ``u_tile_nw``, ``u_tile_ne``,
        that the block's stream holds empty is filled from its own file, and
        standard cells are kept from the block's stream. For the present views
        the tile and SRAM layouts were already in the block's stream and were
-       kept.
+       kept. The tile's view is its final GDS.
    * - Abstract
      - ``carnelian_noc.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the block's routed
-       database: class BLOCK, every pin with its shapes and antenna figures,
-       and one obstruction over the die on each layer that the block uses.
+       database: class BLOCK, every pin with its shapes and with antenna
+       figures on one layer, and one obstruction over the die on each layer
+       that the block uses.
+   * - Abstract of the tile
+     - ``noc_tile/noc_tile.lef``
+     - The abstract that the block was laid out against
+       (``build/noc_tile/abstract/noc_tile.lef``). It is the same command's
+       output on the tile's routed database, with the obstruction of each
+       layer notched around every one of the 1,554 signal pins so that block
+       wires can reach them, and with each input's antenna gate area given for
+       every layer. The 6 inputs without one get 0.06 um2, the gate of one
+       cell input.
    * - Timing models
      - ``carnelian_noc_slow.lib``, ``carnelian_noc_fast.lib``
-     - ``write_timing_model``, one timing session of the flat design per
-       corner: the routed netlists of the block and the tile, both levels'
-       parasitics at that corner and the ``func`` constraints without their
-       ``set_driving_cell`` lines, whose delay would otherwise enter every arc.
-       ``scan_en`` is left free in these sessions, so the models keep its arcs.
+     - ``write_timing_model``, one timing session of the level's flat design
+       per corner: the routed netlists of the level and, for the block, the
+       tile, both levels' parasitics at that corner and the ``func``
+       constraints without their ``set_driving_cell`` lines, whose delay would
+       otherwise enter every arc. ``scan_en`` is left free in these sessions,
+       so the models keep its arcs.
    * - Netlists
      - ``carnelian_noc.v``, ``noc_tile/noc_tile.v``
      - The routed netlists of the block and the tile.
@@ -110,20 +138,62 @@ with them and are read once for each of ``u_tile_nw``, ``u_tile_ne``,
        maximum-RC rules (slow) and minimum-RC rules (fast).
    * - Constraints
      - ``carnelian_noc.func.sdc``, ``carnelian_noc.shift.sdc``
-     - ``write_sdc`` from a timing session of the final layout and its
-       extracted parasitics, one per mode. The port budgets, which
-       ``constraints/carnelian_noc.<mode>.sdc`` counts from the mean clock
-       arrival at the registers, are resolved against that layout's clock
-       arrivals, so that each clock's budgets count from one named register
-       of the layout and each file sources nothing.
+     - The project's constraints of each mode
+       (``constraints/carnelian_noc.<mode>.sdc``), written out by
+       ``scripts/handoff_sdc.tcl``. The line that sources the sign-off helper
+       is replaced by the reference register of each clock, which the helper
+       picks on the level's final netlist with the parasitics of both corners
+       loaded, and by ``set_propagated_clock [all_clocks]``. The block's
+       session reads the tiles' models, so its reference registers are block
+       registers and exist in either reading of the tiles. The rest of the
+       text, written reasons included, is kept, and no file sources another.
    * - Pin order
      - ``pin_order_<edge>.txt``, committed as
-       ``doc/pin_order/carnelian_noc_<edge>.txt``
-     - ``scripts/pin_order.tcl`` on the block's final DEF (Pins, below).
+       ``doc/pin_order/carnelian_noc_<edge>.txt`` and
+       ``doc/pin_order/noc_tile_<edge>.txt``
+     - ``scripts/pin_order.tcl`` on each level's final DEF (Pins, below).
 
-The make target fails when a view is missing or empty, or when the block was
-not laid out against the abstract of the present tile run. It does not compare
-the views with each other, with flat timing or with the sign-off.
+The constraints are not written by ``write_sdc``. It expands the shift
+constraints' register lists for the reading that writes them, which does not
+suit both readings of the tiles, and it drops the written reasons of the
+exceptions (run record Hand-off views of the tile and the block).
+
+The make target fails when a view is missing or empty, when a level's final
+netlist is not that of its routed database, or when the block was not laid out
+against the abstract of the present tile run. It then runs two checks, which
+both passed in the release run:
+
+* The constraints load check reads each constraints file in OpenSTA with
+  hand-off files alone: the netlist, its parasitics, the kit's cell Liberty,
+  and for the block the SRAM's Liberty with either the tiles' models or the
+  tiles' netlists and parasitics. It runs both modes at both corners, 12
+  sessions in all. Any warning or error of the load fails, as do a line that
+  sources a file and a missing file.
+* The abstract check reads both abstracts against the committed pin order
+  tables. Every signal pin must touch the edge on the layer and at the offset
+  of its row within 0.001 um, and every row must be matched by a pin. The
+  block's abstract has 3,379 signal pins and the tile's 1,554, and every
+  offset agreed exactly.
+
+``make handoff-timing`` times the tile, and the block read once with the tiles'
+netlists and parasitics and once with the tiles' models, from the hand-off
+files alone in the router's timer. It compares the worst setup and hold of each
+mode and corner, and the worst paths through the agent links, the inner links
+and egress lane 1, with flat timing:
+
+* A path between registers must give flat timing's slack within 0.002 ns.
+* A path at a port may move by 1.05 times the largest skew that the clock check
+  gives for that mode and corner (0.496 ns for the block at the slow corner),
+  because its budget counts from another reference register (Block ports,
+  below).
+* The tiles' models may read pessimistic, but no more than 0.010 ns optimistic.
+
+In the release run every register path of the netlist reading gave flat
+timing's slack to the picosecond, and the port paths moved by 0.102 ns at most
+(agent-link hold at the slow corner). With the tiles' models no register path
+read more than 0.001 ns optimistic. The shift constraints read pessimistic
+with the models (Estimates, below). Each of the three checks was also run on
+inputs that must fail it, and all 8 cases failed as expected.
 
 Corners and modes
 ~~~~~~~~~~~~~~~~~
@@ -177,10 +247,23 @@ Estimates
   flat timing at the fast corner ends at an SRAM's read register.
 * The block's sign-off timed the tiles by the tile's abstract (its timing views
   and LEF), so its slacks and electrical figures at the block level are
-  estimates. The timing models, the parasitics and flat timing read the tiles'
-  routed netlists and parasitics and do not rest on the abstract.
-* The block's power and IR drop are estimates. The SRAMs' power is only what
-  their typical view and the sign-off's limits state, and each tile counts with
+  estimates. The tile's slow and fast views, which the block's flow and its
+  sign-off read, are written from the kit's maximum- and minimum-RC extraction
+  of the tile, and the typical view from the flow's own extraction. The hand-off
+  timing models, the parasitics and flat timing read the tiles' routed netlists
+  and parasitics and do not rest on the abstract.
+* Read with the tiles' models, the shift constraints count each tile as a
+  register of both its clocks. The bound of 9.09 ns that they put on paths
+  between registers of different clocks then also reaches paths into and out
+  of a tile that cross no clock, and those paths read 39 to 41 ns pessimistic
+  in shift. In the release run's hand-off timing the inner links gave setup
+  +4.259 ns with the models against +43.669 ns in flat timing at the slow
+  corner, and egress lane 1 gave +3.213 ns against +44.176 ns. This touches
+  only estimates that read the models, the block's sign-off among them. Flat
+  timing, which reads the tiles' netlists, times those paths exactly.
+* The block's power and IR drop are estimates. Each SRAM counts with the power
+  of its typical view and 6 mW more, the SRAM power of the specification's
+  limits (Carnelian-NOC specification, Power grid), and each tile counts with
   the power of the tile's own run.
 
 Budgets
@@ -252,43 +335,59 @@ nothing inside the block but carry the budget of the other configuration
 inputs. In ``shift`` every port has 10.0 ns outside and 0 ns at least, against
 clocks of 50 ns.
 
-The mean arrivals below are those of the block's own registers in the clean
-run's sign-off of the block.
+The mean arrivals below are those of the block's own registers in the release
+run's sign-off of the block. The block's sign-off and the hand-off constraints
+count the port budgets from the block's own registers, each clock's from the
+register nearest its mean arrival. Flat timing picks the register among all
+registers of the clock, the tiles' included, so its port paths can read
+differently from the sign-off's and from those of the hand-off files. In the
+release run's hand-off timing they differed by 0.102 ns at most (agent-link
+hold at the slow corner), and the comparison allows for it (Views, above). The
+last column gives the register from which the hand-off constraints of both
+modes count.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 12 12 18 42
 
    * - Clock
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
      - Skew of the port registers, slow (ns)
+     - Reference register of the hand-off constraints
    * - ``net_clk``
-     - 3.847
-     - 1.427
-     - 0.236 (4,100 registers)
+     - 3.412
+     - 1.284
+     - 0.208 (4,099 registers)
+     - ``g_buffer[7].u_fifo.memory[7][3]``
    * - ``cluster_nw_clk``
-     - 1.692
-     - 0.615
-     - 0.007
-   * - ``cluster_ne_clk``
-     - 1.606
-     - 0.592
-     - 0.007
-   * - ``cluster_se_clk``
-     - 1.685
-     - 0.594
+     - 1.701
+     - 0.616
      - 0.005
+     - ``g_buffer[0].u_fifo.u_wr_gray_sync.q[3]``
+   * - ``cluster_ne_clk``
+     - 1.672
+     - 0.632
+     - 0.002
+     - ``g_buffer[2].u_fifo.u_wr_gray_sync.first_stage[1]``
+   * - ``cluster_se_clk``
+     - 1.784
+     - 0.631
+     - 0.007
+     - ``g_buffer[5].u_fifo.u_wr_gray_sync.first_stage[3]``
    * - ``cluster_sw_clk``
-     - 1.659
-     - 0.634
-     - 0.029
+     - 1.878
+     - 0.698
+     - 0.003
+     - ``tile_cluster_rst_n[3]``
    * - ``cfg_clk``
-     - 0.541
-     - 0.211
-     - 0.006
+     - 0.537
+     - 0.209
+     - 0.004
+     - ``u_cfg_port.request_address[8]``
 
-The worst port paths of the clean run are as follows. The sign-off rows rest on
-the tile's abstract and are estimates.
+The worst port paths of the release run are as follows. The sign-off rows rest
+on the tile's abstract and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -298,18 +397,19 @@ the tile's abstract and are estimates.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - Agent links, flat timing
-     - +1.247, ``agent_sw_w_rx_data[155]`` to
-       ``u_tile_sw/u_crossbar.input_data[315]``
-     - +0.128, ``agent_ne_n_rx_data[15]`` to
-       ``u_tile_ne/u_crossbar.input_data[15]``
+     - +1.291, ``u_tile_ne/u_crossbar.g_output[2].lane_data[31]`` to
+       ``agent_ne_n_tx_data[95]``
+     - +0.126, ``agent_ne_n_rx_data[56]`` to
+       ``u_tile_ne/u_crossbar.input_data[56]``
    * - Block inputs, sign-off (estimate)
-     - +0.291, ``net_rst_n`` to ``u_net_reset_sync.u_sync.first_stage``
-     - +0.056, ``scan_in[8]`` to the scan data pin of
-       ``u_cfg_port.cfg_rdata[25]``
+     - +0.340, ``cluster_sw_in_data[47]`` to the tile pin
+       ``u_tile_sw/ingress_data[47]``
+     - +0.053, ``scan_in[8]`` to the scan data pin of
+       ``u_cfg_port.cfg_rdata[24]``
    * - Block outputs, sign-off (estimate)
-     - +0.373, ``g_buffer[6].u_fifo.rd_binary[0]`` to
-       ``cluster_sw_out_data[19]``
-     - +0.244, ``u_cfg_port.cfg_rdata[23]`` to ``cfg_rdata[23]``
+     - +0.300, ``g_buffer[0].u_fifo.rd_binary[3]`` to
+       ``cluster_nw_out_data[22]``
+     - +0.242, ``u_cfg_port.cfg_rdata[20]`` to ``cfg_rdata[20]``
 
 Block clocks
 ~~~~~~~~~~~~
@@ -317,7 +417,7 @@ Block clocks
 The specification budgets 2.0 ns for the trunk from ``net_clk`` to the tile
 clock pins and 1.5 ns for the tile's tree, at most 4.0 ns of insertion against
 a limit of 6.0 ns, 0.8 ns of skew across both levels and 0.3 ns within a tile
-(Carnelian-NOC specification, Clocks and timing budgets). The clean run's
+(Carnelian-NOC specification, Clocks and timing budgets). The release run's
 clock check measured the following across the block and its four tiles at the
 slow corner. The last figure of each insertion range carries the late derate
 of 5%.
@@ -332,41 +432,43 @@ of 5%.
      - Skew within a tile (ns)
    * - ``net_clk``
      - 13,140
-     - 3.440 to 3.876 (4.070)
-     - 0.436
+     - 3.081 to 3.553 (3.731)
+     - 0.472
      - 0.142
    * - ``cluster_nw_clk``
      - 597
-     - 1.657 to 1.861 (1.954)
-     - 0.204
+     - 1.666 to 1.742 (1.829)
+     - 0.076
      - 0.034
    * - ``cluster_ne_clk``
      - 597
-     - 1.566 to 1.818 (1.909)
-     - 0.253
+     - 1.593 to 1.802 (1.892)
+     - 0.209
      - 0.034
    * - ``cluster_se_clk``
      - 597
-     - 1.631 to 1.870 (1.963)
-     - 0.239
+     - 1.767 to 1.901 (1.996)
+     - 0.133
      - 0.034
    * - ``cluster_sw_clk``
      - 597
-     - 1.579 to 1.976 (2.075)
-     - 0.397
+     - 1.776 to 1.944 (2.041)
+     - 0.168
      - 0.034
    * - ``cfg_clk``
      - 76
-     - 0.508 to 0.520 (0.546)
-     - 0.012
+     - 0.515 to 0.520 (0.546)
+     - 0.006
      -
 
-At the fast corner ``net_clk`` arrives from 1.257 to 1.406 ns (1.476 ns) with
-0.149 ns of skew. In flat timing's worst agent-link path at the slow corner the
-trunk reaches the clock pin of ``u_tile_nw`` at 2.03 ns with the late derate.
-The tile's tree takes 1.62 to 1.85 ns (Tile, below), more than its 1.5 ns
-share, so the latest arrival with the late derate exceeds the 4.0 ns
-budget by 0.07 ns. The limit of 6.0 ns and both skew limits are met.
+At the fast corner ``net_clk`` arrives from 1.128 to 1.301 ns (1.366 ns) with
+0.173 ns of skew. One buffer at the end of the trunk drives the clock pins of
+all four tiles, and in flat timing's worst agent-link path at the slow corner
+it switches at 1.60 ns with the late derate, within the trunk's 2.0 ns share.
+The tile's tree takes 1.62 to 1.76 ns (1.85 ns with the late derate, Tile,
+below), more than its 1.5 ns share, but the latest arrival with the late
+derate, 3.731 ns, is within the 4.0 ns budget. The limit of 6.0 ns and both
+skew limits are met.
 
 Block power grid, area and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,14 +478,13 @@ Block power grid, area and power
 
    * - Figure
      - Limit
-     - Clean run, sign-off of the block
+     - Release run, sign-off of the block
    * - Static IR drop, ``VDD``
      - 1.8%
-     - 0.104% (1.88 mV) at the SRAM of buffer 0, (361.55, 2179.93) um
-       (estimate)
+     - 1.449% (26.1 mV) at ``u_tile_sw``, (1092.96, 871.76) um (estimate)
    * - Static IR drop, ``VSS``
      - 1.8%
-     - 0.120% (2.16 mV) at ``u_tile_ne``, (1605.86, 1542.24) um (estimate)
+     - 1.363% (24.5 mV) at ``u_tile_nw``, (1042.82, 1542.24) um (estimate)
    * - Die
      - 7 mm2
      - 2,648.68 x 2,414.00 um, 6.394 mm2
@@ -392,7 +493,7 @@ Block power grid, area and power
      - 2,608.20 x 2,401.76 um
    * - Placed instances and standard-cell area, tiles' contents aside
      -
-     - 36,555, 388,013 um2
+     - 35,604, 383,305 um2
    * - Macros
      -
      - four tiles and eight SRAMs, 3,578,912 um2
@@ -401,7 +502,8 @@ Block power grid, area and power
      - 64.0% of the core, macros counted
 
 IR drop is given as a share of the 1.8 V supply, at the power of the workload
-below. Power was taken at the typical corner (tt, 1.80 V, 25 C) on the workload
+below, with the grid fed at the ends of its met5 straps (Power connection,
+below). Power was taken at the typical corner (tt, 1.80 V, 25 C) on the workload
 run of the testbench (``+test=workload +seed=1``, 63.9 us), with activity from
 a simulation without cell delays, so glitch power is left out.
 
@@ -412,24 +514,25 @@ a simulation without cell delays, so glitch power is left out.
      - Power (mW)
      - Source
    * - Block-level cells
-     - 80.7 (clock 17.3, sequential 24.0, combinational 39.5)
+     - 79.6 (clock 17.2, sequential 24.0, combinational 38.3)
      - the block's layout
    * - Four tiles
      - 129.8
      - 32.46 mW each, from the tile's own run (estimate)
    * - Eight SRAMs, by their view
      - 48.8
-     - 6.10 mW each from the typical view at the workload's activity (estimate)
-   * - Eight SRAMs, by the sign-off limits
+     - 6.10 mW each from the typical view at the workload's activity, the
+       sign-off's macro power less the tiles and the 48.0 mW below (estimate)
+   * - Eight SRAMs, by the specification's limits
      - 48.0
-     - 6.0 mW each, which the block's limits give for the SRAM (estimate)
+     - 6.0 mW each (``power.macro_mw``) (estimate)
    * - Total
-     - 307.4
-     - about 171 mA at 1.8 V (estimate)
+     - 306.2
+     - about 170 mA at 1.8 V (estimate)
 
-The sign-off adds the 6.0 mW per SRAM of its limits to the power that the
-SRAM's view gives, so the SRAMs may be counted twice. Without the added
-48.0 mW the block draws 259.4 mW.
+The sign-off adds the 6.0 mW per SRAM of the specification's limits to the
+power that the SRAM's view gives, so the SRAMs may be counted twice. Without
+the added 48.0 mW the block draws 258.2 mW.
 
 Tile
 ~~~~
@@ -499,7 +602,7 @@ gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. In
 
    * - Figure
      - Budget or limit
-     - Clean run
+     - Release run
    * - Setup, ``func``, slow, sign-off
      - 0 ns
      - +0.345 ns, ``g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
@@ -546,10 +649,10 @@ gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. In
      - 32.46 mW (clock 5.70, sequential 13.18, combinational 13.58)
 
 The tile's sign-off fed its grid at its five ``VDD`` and five ``VSS`` met4
-straps. The block's IR drop reaches down to the tile's met4 straps, and the
-tile's own begins there, so the two add at worst to 0.19% on ``VDD`` and 0.17%
-on ``VSS`` against the 3% per rail that the specification shares between the
-levels (1.2% tile, 1.8% block).
+strap pins as ideal supplies. The block's IR drop reaches down to the tile's
+met4 straps, and the tile's own begins there, so the two add at worst to 1.53%
+on ``VDD`` and 1.41% on ``VSS`` against the 3% per rail that the specification
+shares between the levels (1.2% tile, 1.8% block). Both figures are estimates.
 
 Pins
 ----
@@ -559,15 +662,16 @@ of half a routing track, each at least 1.5 tracks from the next pin of its
 layer on its edge (met2 0.69 um, met3 1.02 um, met4 1.38 um), and only in the
 openings between the SRAMs. The order of every pin on each edge is given by
 ``doc/pin_order/carnelian_noc_<edge>.txt`` for ``north``, ``east``, ``south``
-and ``west``. Those tables are generated by ``make pin-order`` from the
-block's final DEF and say so in their heading. Their columns are the order
-along the edge, the pin, its layer and its offset in um, which is the pin
-centre's x on the north and south edges and its y on the east and west edges,
-in the block's frame with the origin at the die's south-west corner. North and
-south are listed from the west end, east and west from the north end.
+and ``west``. Those tables are written by ``make handoff`` (or ``make
+pin-order``) from the block's final DEF and say so in their heading. Their
+columns are the order along the edge, the pin, its layer and the offset of the
+pin centre in um along the edge from its start. North and south run from the
+west end, so the offset is the pin's x in the block's frame with the origin at
+the die's south-west corner. East and west run from the north end, so the
+offset is 2,414.00 um less the pin's y.
 
-The summary below is read from the present ``build/handoff/pin_order_*.txt``,
-written from the final DEF of the clean run's layout.
+The summary below is read from the committed tables, which the release run
+wrote from the block's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -598,22 +702,22 @@ written from the final DEF of the clean run's layout.
      - ``cluster_ne`` port: clock, reset, valid and ready of both lanes, data
        bits 0 to 42
      - 96
-     - 1,970.64 to 1,873.74
+     - 443.36 to 540.26
    * -
      -
      - ``agent_ne_e``, except ``agent_ne_e_rx_data[154]``
      - 339
-     - 1,872.04 to 1,416.44
+     - 541.96 to 997.56
    * -
      -
      - ``agent_ne_e_rx_data[154]``, then ``agent_se_e``
      - 341
-     - 997.56 to 539.92
+     - 1,416.44 to 1,874.08
    * -
      -
      - ``cluster_ne`` port, in and out data bits 43 to 63
      - 42
-     - 538.90 to 497.08
+     - 1,875.10 to 1,916.92
    * - South
      - met2, met4
      - ``net_clk`` (met2) and ``net_rst_n`` (met4)
@@ -648,22 +752,22 @@ written from the final DEF of the clean run's layout.
      - met3
      - ``cluster_sw`` port, in and out data bits 42 to 63
      - 44
-     - 1,916.92 to 1,873.06
+     - 497.08 to 540.94
    * -
      -
      - ``agent_nw_w``, except ``agent_nw_w_rx_data[154]``
      - 339
-     - 1,872.04 to 1,416.44
+     - 541.96 to 997.56
    * -
      -
      - ``agent_nw_w_rx_data[154]``, then ``agent_sw_w``
      - 341
-     - 997.56 to 539.92
+     - 1,416.44 to 1,874.08
    * -
      -
      - ``cluster_sw`` port: data bits 0 to 41, valid and ready, reset, clock
      - 94
-     - 538.56 to 443.70
+     - 1,875.44 to 1,970.30
 
 Note that the east and west cluster ports are split across both openings of
 their edge, and that bit 154 of the ``rx_data`` of ``agent_ne_e`` and
@@ -674,10 +778,10 @@ opening, x = 704.26 um, just east of the south-west corner SRAM. From there a
 buffered trunk runs through the south band and the middle channel to the
 centre of the quad, where it feeds the four tile clock pins. The cluster clocks
 enter at the ends of their ports: ``cluster_nw_clk`` on the north edge at
-x = 704.26 um (met2), ``cluster_ne_clk`` on the east edge at y = 1,970.64 um,
-``cluster_se_clk`` on the south edge at x = 1,944.42 um (met2) and
-``cluster_sw_clk`` on the west edge at y = 443.70 um. ``cfg_clk`` is on the
-south edge at x = 704.95 um (met2).
+x = 704.26 um (met2), ``cluster_ne_clk`` on the east edge at y = 1,970.64 um
+(offset 443.36 um), ``cluster_se_clk`` on the south edge at x = 1,944.42 um
+(met2) and ``cluster_sw_clk`` on the west edge at y = 443.70 um (offset
+1,970.30 um). ``cfg_clk`` is on the south edge at x = 704.95 um (met2).
 
 .. list-table::
    :header-rows: 1
@@ -742,12 +846,17 @@ grid has met1 rails and met4 straps of 1.6 um every 100.28 um for each net
 (``flow/noc_tile/pdn.tcl``, ``flow/noc_tile/straps.tcl``). Its met4 straps
 are its supply pins.
 
-The static IR drop was measured with ideal supplies over all 123 ``VDD`` and
-122 ``VSS`` met5 pin shapes at once, each along its whole length, the inner
-shapes above included. It therefore covers the drop from met5 down to the
-cells only. The drop along the met5 straps from the edges where the chip feeds
-them, the chip's grid and its bumps or pads are not in the figure. No bump or
-pad plan is known here.
+The block's sign-off measures the static IR drop with ideal supplies at both
+ends of each of the 40 full-width met5 straps of each net, 80 points a net,
+0.80 um inside the west and east edges. That is where the chip's met5 straps
+can join the block, so the figure includes the drop along the straps across
+the die. The points are the ``[power]`` sources of the block's sign-off
+configuration, written by ``scripts/power_sources.py`` from the block's DEF.
+The inner shapes above are fed only through the block's own grid. The tile's
+sign-off measures its drop with its met4 strap pins as ideal supplies. The drop
+in the chip's own grid is not included, and no bump or pad plan is known here.
+The SRAMs count with their Liberty power and 6 mW more each, so the block's
+figures are estimates.
 
 Reset and start-up
 ------------------
@@ -783,7 +892,7 @@ the last of their resets has ended on both sides. At power-up the clocks are
 started with ``scan_mode`` and ``scan_en`` at 0, and every reset is held low
 for its minimum time. The testbench held each reset for exactly its minimum
 time, alone, all six together and from random inputs, and all those runs
-passed in the clean run.
+passed in the release run's bench check.
 
 Around a network reset:
 
@@ -819,7 +928,7 @@ chains in the order ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``, ``u_tile_sw``
 and then through 1,302 block flip-flops each. Chain ``4+p`` runs through tile
 ``p``'s ingress chain and the 48 block flip-flops of its cluster's clock.
 Chain 8 holds the 76 ``cfg_clk`` flip-flops. The lengths below were measured
-by the scan shift simulation of the clean run (``make check-scan-shift``),
+by the scan shift simulation of the release run (``make check-scan-shift``),
 which shifted a marker through every chain of the routed netlists with the
 kit's cell models and no delays, every clock driven from one 50 ns clock, every
 reset high and ``scan_mode`` and ``scan_en`` at 1. All chains passed.
@@ -858,8 +967,8 @@ while the chains shift, because with ``scan_mode`` at 1 the reset synchronizers
 pass their input straight through. ``scan_en`` forces every clock gate open.
 Each scan port has 10 ns outside the block against its chain's clock, and
 crossings between registers of different clocks are bounded to 9.09 ns as in
-``func``. Flat timing of ``shift`` in the clean run gave setup +0.900 ns at the
-slow corner and hold +0.056 ns at the fast corner.
+``func``. Flat timing of ``shift`` in the release run gave setup +0.900 ns at
+the slow corner and hold +0.054 ns at the fast corner.
 
 ``scan_en`` is constant in each mode's constraints (0 in ``func``, 1 in
 ``shift``), so neither the sign-off nor flat timing times its transitions. The
@@ -874,8 +983,8 @@ Flat timing
 ``make flat-timing`` times the block and its four tiles as one design, from the
 routed netlists of both levels, their parasitics from the kit's maximum-RC
 (slow) or minimum-RC (fast) rules, and the block's constraints of each mode.
-The figures below are those of the clean run. Every session passed, with no
-negative slack and no failure line. The release run will replace them.
+The figures below are those of the release run. Every session passed, with no
+negative slack and no failure line.
 
 .. list-table::
    :header-rows: 1
@@ -892,56 +1001,64 @@ negative slack and no failure line. The release run will replace them.
      - +0.117
      - ``u_tile_se/g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
        ``u_tile_se/g_ingress[1].u_ingress.credit_count[9]``
-     - +0.314
-     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+     - +0.305
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``func``
      - fast
-     - +3.287 (estimate)
-     - ``g_buffer[4].u_buffer.u_sram.u_macro/dout1[25]`` to
-       ``g_buffer[4].u_buffer.fifo_data[25]``
-     - +0.056
-     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+     - +3.209 (estimate)
+     - ``g_buffer[4].u_buffer.u_sram.u_macro/dout1[30]`` to
+       ``g_buffer[4].u_buffer.fifo_data[30]``
+     - +0.054
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - slow
      - +0.900
      - ``u_tile_ne/ingress_reset_n`` to
        ``u_tile_ne/g_ingress[1].u_ingress.credit_count[9]``
-     - +0.314
-     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+     - +0.305
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - fast
-     - +6.805
-     - ``block_cluster_rst_n[0]`` to ``g_buffer[1].u_fifo.memory[0][19]``
-     - +0.056
-     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[25]``
+     - +6.820
+     - ``block_cluster_rst_n[0]`` to ``g_buffer[0].u_fifo.memory[9][10]``
+     - +0.054
+     - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
 
 The script writes the worst slack of each session and the worst path through
-the agent links, the inner links and egress lane 1, but not the path of the
-worst slack itself. The start and end points above come from ``report_checks``
-on the same netlists, parasitics and constraints, which gave the same slacks.
-The worst hold path of every session is a scan input, whose minimum input delay
-is 0 ns.
+the agent links, the inner links and egress lane 1. The setup paths above are
+those of the hand-off timing of the same run, which reads the same netlists
+and parasitics and gave the same setup slacks. The hold paths were read with
+``report_checks -path_delay min`` in a session of flat timing's own script on
+the release run's files. The worst hold path of every session is the scan
+input of the configuration chain into a flip-flop of that chain, whose minimum
+input delay is 0 ns.
 
 Not measured
 ------------
 
-* The IR drop with the supply fed only where the chip can feed it, at the ends
-  of the met5 straps. The drop along the straps, in the chip's grid and in its
-  bumps or pads is not in the 0.12%.
+* The IR drop in the chip's own grid and in its bumps or pads. No bump or pad
+  plan is known here, and the block's 1.45% ends at its met5 straps.
 * Dynamic IR drop and current density.
 * Power at the slow and fast corners, power in ``shift``, and glitch power.
+  The SRAMs' power rests on their typical view and the 6 mW of the
+  specification's limits.
 * The SRAM's timing at the slow and fast corners, for which no view exists.
 * Crosstalk.
 * The capture cycles of scan test, and test coverage. No patterns were made.
 * Design rules and LVS of the merged GDS as one layout. The block's checks took
   the tiles and the SRAMs as black boxes, the tile's own sign-off checked the
-  tile, and the SRAM is the kit's. Metal density was not checked at either
-  level.
-* The hand-off views against each other and against flat timing. No chip-level
-  trial of them was made.
-* The antenna effect of the chip's wires into the block's pins. The abstract
-  gives each input's antenna gate area on one layer only (met4 for
-  ``agent_ne_e_rx_data[0]``, for example). The tile's abstract had the same
-  form, and the router's antenna check then passed block wires into tile
-  inputs that the sign-off's check failed (run record Tile and block, routed
-  and signed off), so the chip's antenna check is best run on its GDS.
+  tile, and the SRAM is the kit's. The merged hand-off GDS was not checked
+  again. Metal density was not checked at either level.
+* The block's hand-off timing models against flat timing at the chip's
+  boundary. The hand-off timing read only the tiles' models, inside the block.
+  No chip-level trial of the views was made, and the sign-off command did not
+  judge them.
+* The supply pins against the pin order. They are in neither table, and the
+  abstract check does not judge them.
+* The antenna effect of the chip's wires into the block's pins. The block's
+  abstract gives each input's antenna gate area on one layer only (met4 for
+  ``agent_ne_e_rx_data[0]``, for example). The tile's abstract had that form
+  when the router's antenna check passed block wires into tile inputs that
+  the sign-off's check failed (run record Tile and block, routed and signed
+  off), and it now gives the gate area for every layer. The chip's antenna
+  check is best run on its GDS.

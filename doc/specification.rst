@@ -132,8 +132,8 @@ and the tile routes clean at 58% with no detailed-routing violation. ``LANES``
 is therefore 5, the largest value that keeps the block within 7 mm2.
 
 The planned size is the synthesized frozen RTL at 5 lanes: 18,184 cells a tile
-and 16,834 at the block level, 89,570 in all, against the estimate of about
-109,000 at 6 lanes. A tile holds 2,528 flip-flops and 22 clock gates.
+and 16,834 instances at the block level (16,822 cells and the 12 macros),
+89,570 in all, against the estimate of about 109,000 at 6 lanes. A tile holds 2,528 flip-flops and 22 clock gates.
 
 Floorplan
 ---------

@@ -230,8 +230,9 @@ Run times
 ~~~~~~~~~
 
 The sign-off's bench check runs the twelve runs four at a time in Verilator.
-Together they took 13.6 s at the block level and 13.5 s at the tile level,
-within the 40 s that the sign-off allows for them. Every caller of the
+Together they took 13.6 s at the block level and 13.5 s at the tile level
+when the runs were changed, and 15.5 s and 14.5 s in the release run, within
+the 40 s that the sign-off allows for them. Every caller of the
 configuration requester waits on one event that the requester raises after
 each access. A wait on each caller's own ticket made Verilator evaluate several
 hundred trigger expressions at every time step, and the runs then took 49 s.

@@ -229,3 +229,25 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Wire RC against the sign-off extraction
+   * - noc_tile, release 1.0
+     - a7b29ef
+     - tile
+     - sign-off and release, passed
+     - +0.086
+     - 0.000
+     - +0.144
+     - 39,492
+     - 0
+     - 0.3257
+     - Release 1.0
+   * - carnelian_noc, release 1.0
+     - a7b29ef
+     - block
+     - sign-off and release, passed
+     - +0.286
+     - 0.000
+     - +0.056
+     - 22
+     - 0
+     - 6.394
+     - Release 1.0

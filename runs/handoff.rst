@@ -413,15 +413,18 @@ Not run and open
 - Read with the tiles' models, the shift constraints bound every path into or
   out of a tile by one network period, which their comment does not intend.
   The constraints' register lists would have to leave the tiles out.
-- The tile's hand-off abstract is the one written from its routed database. The
-  block was laid out against the flow's abstract, which adds antenna gate areas
-  on 6 inputs and notches at all 1,554 pins.
+- In this run the tile's hand-off abstract was the one written from its routed
+  database, while the block was laid out against the flow's abstract, which
+  adds antenna gate areas on 6 inputs and notches at all 1,554 pins. The
+  hand-off now takes the flow's abstract (record Release 1.0 for the release
+  run's figures).
 - The hand-off constraints keep the flow's switch that frees ``scan_en``, which
   is not set outside the flow.
 - Supply pins are in neither table, and the LEF check does not judge them.
-- The pin order tables name a commit of a work tree with changes, and must be
-  written again once these changes are committed.
+- The pin order tables named a commit of a work tree with changes. The
+  committed tables are now those of the release run.
 - The new targets are not part of the test command of continuous integration.
+  ``make signoff`` runs them after the sign-off.
 - OpenSTA timed the block's functional mode at the slow corner once, outside
   the make targets: setup +0.118 ns against the router's +0.117 ns, with the
   groups up to 0.024 ns apart. The comparison with flat timing therefore uses

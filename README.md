@@ -11,59 +11,78 @@ one word per cycle under credit flow control.
 
 ![Block layout, routed](runs/carnelian_noc_final.png)
 
-The RTL is frozen, with the block outline fixed at 2,648.68 x 2,414.00 um.
-`make signoff` from a clean checkout of e0ed795 built both levels to GDS and
-gave SIGNOFF PASS for `noc_tile` and `carnelian_noc`, and every script after
-it passed: flat timing across the block and its four tiles in both modes at
-both corners, the clock check, the floorplan check, the scan shift simulation
-and the reset checks. The design is signed off at that commit.
+This is release 1.0. The RTL is frozen, with the block outline fixed at
+2,648.68 x 2,414.00 um. `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of a7b29ef, with an empty build folder, built both levels to GDS and
+gave SIGNOFF PASS for `noc_tile` and `carnelian_noc`, and every script after it
+passed: flat timing across the block and its four tiles in both modes at both
+corners, the clock check, the floorplan check, the scan shift simulation, the
+reset checks, the hand-off views with their constraint and abstract checks, and
+the hand-off timing against flat timing. Its figures are in runs/signoff.csv
+(commit 7a2a80e, which changes nothing that the build reads), and `make
+signoff-release` on the same layouts at 7a2a80e passed the release bars at both
+levels with nothing open. The figures below come from that run, the release run
+(record Release 1.0), unless a row names another. The integration notes are in
+[doc/integration.rst](doc/integration.rst), and the tools and the step each runs
+in [tools/README.rst](tools/README.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Lanes per link | 3 to 7, planned 6 | 5: at 6 the full 26 x 26 crossbar routes on met1 to met4 only up to 42% starting utilization (58% required), and the tile at 42% makes the block 7.46 mm2, over 7 mm2; tried flat at 58%, one-bit slices, four-bit slices and a four-bit ring | 763cf28, records Router tile routing at six lanes and Router tile, crossbar in bit slices |
-| Cells | about 109,000 at 6 lanes (estimate) | planned and synthesized: 89,570 at 5 lanes (4 x 18,184 tile, 16,834 block cells without the tiles) | dc3c682, synthesis of both levels |
-| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | dc3c682, tile sign-off run (bench) |
-| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | dc3c682, tile sign-off run (bench) |
-| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.345 ns (ss), hold +0.144 ns (ff), SIGNOFF PASS | dc3c682, tile sign-off run |
-| Block clock, 110 MHz | setup and hold >= 0 | setup +0.291 ns (ss), hold +0.056 ns (ff), SIGNOFF PASS | 606f0e8, block sign-off run |
-| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.117 ns (func, slow), hold +0.056 ns (func, fast) | 606f0e8, `make flat-timing` |
-| Starting utilization | 58% per partition | tile 58.0% | dc3c682, floorplan check |
-| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097 | ff99ca4, record Block, pin openings and port buffers |
-| Channels | at most 40 um | 20.24 and 20.40 um | ff99ca4, floorplan check |
-| Insertion delay | at most 6.0 ns | net_clk 3.44 to 4.07 ns across both levels (slow) | 606f0e8, `make clock-check` |
-| Skew across both levels | at most 0.8 ns | net_clk 0.436 ns; within a tile 0.142 ns | 606f0e8, `make clock-check` |
-| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.08%, block 0.12% (ideal supplies on the met5 pins) | dc3c682 and 606f0e8, sign-off runs |
-| Detailed routing | no violation | tile 0, block 0 | dc3c682 and 606f0e8 |
-| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels with the credit checks; 29/30 in the whole sign-off of e0ed795, before it | 702da62, `make bench` (sign-off lock, design, bench, coverage and mutants) |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | dc3c682, sign-off coverage |
+| Cells | about 109,000 at 6 lanes (estimate) | planned and synthesized at 5 lanes: 89,570 instances, 89,558 cells (4 x 18,184 in the tiles, 16,822 at the block level) and 12 macros | a7b29ef, release run (size) |
+| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | a7b29ef, release run (bench) |
+| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | a7b29ef, release run (bench) |
+| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.345 ns (ss), hold +0.144 ns (ff), SIGNOFF PASS | a7b29ef, release run |
+| Block clock, 110 MHz | setup and hold >= 0 | setup +0.300 ns (ss), hold +0.053 ns (ff), SIGNOFF PASS (paths through the SRAMs are estimates) | a7b29ef, release run |
+| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.117 ns (func, slow), hold +0.054 ns (func, fast) | a7b29ef, release run (`make flat-timing`) |
+| Hand-off timing | equal to flat timing within the stated tolerance | register paths equal to the picosecond, port paths within 0.102 ns (allowed 0.50 ns at slow) | a7b29ef, release run (`make handoff-timing`) |
+| Starting utilization | 58% per partition | tile 57.9% with its 4,147 taps | a7b29ef, release run (floorplan check) |
+| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097; tile 500.94 x 650.08 um | a7b29ef, release run (goals) |
+| Channels | at most 40 um | 20.24 and 20.40 um | a7b29ef, release run (flow outline; floorplan check holds them to 40 um) |
+| Insertion delay | at most 6.0 ns | net_clk 3.08 to 3.73 ns across both levels (slow, with late derate) | a7b29ef, release run (`make clock-check`) |
+| Skew across both levels | at most 0.8 ns | net_clk 0.472 ns; within a tile 0.142 ns | a7b29ef, release run (`make clock-check`) |
+| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.081% (VDD), 0.052% (VSS), fed over its met4 strap pins; block 1.449% (VDD), 1.363% (VSS), fed at both ends of its 40 met5 straps per rail, where the chip joins them; 1.53% in all | a7b29ef, release run |
+| Power | none set | block 306.2 mW on the workload at tt, 25 C: four tiles at 32.5 mW each, eight SRAMs at 12.1 mW each (Liberty and 6 mW), 79.6 mW of block logic and clock (estimate) | a7b29ef, release run |
+| Detailed routing | no violation | tile 0, block 0 | a7b29ef, release run |
+| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels | a7b29ef, release run |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | a7b29ef, release run |
+| Testbench time | under 40 s | 15.5 s (block), 14.5 s (tile) for 12 runs | a7b29ef, release run (bench) |
 
 Figures that rest on the tile's abstract or the SRAM's typical-only timing view
-are estimates. The flat timing and clock figures come from the project's own
-scripts on the kit's maximum- and minimum-RC extraction of both levels.
+are estimates, and so are power and IR drop, which count each SRAM at its
+Liberty power and 6 mW more. The flat timing and clock figures come from the
+project's own scripts on the kit's maximum- and minimum-RC extraction of both
+levels.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (doc/), the protocol
 models (`make model`), the RTL and the testbench, both levels' constraints by
 mode, both levels from RTL to GDS with their equivalence proofs, both levels'
-whole sign-off, scan chains at both levels (shift simulation through every
-chain), the four-state reset check, the floorplan check, the flow gate, flat
-timing and the clock check across both levels, and the hand-off targets.
+whole sign-off and release bars, scan chains at both levels (shift simulation
+through every chain), the four-state reset check, the floorplan check, the flow
+gate, flat timing and the clock check across both levels, the hand-off views
+with their checks, and the integration notes. Nothing is on the pending list.
+The repair margins have their measured basis in the record Wire RC against the
+sign-off extraction: the block estimates wires with values fitted to the
+sign-off's extraction and repairs with 15% of slew and 0.1 ns of setup to
+spare, and the tile keeps 0.2 ns, which covers flat timing's extraction.
 
-Open or not done:
+Open or not done, with the reason:
 
-- The credit checks in the orphan run, which kill the last surviving mutants
-  at both levels, were added after the signed-off run of e0ed795. They were
-  judged with the sign-off's lock, design, bench, coverage and mutants checks
-  alone, not by a second whole sign-off. With them the bench takes 48 s, and
-  the sign-off notes that over 40 s slows its gate-level and mutant checks.
-- The credit return is not tested for every pairing of input and output lane,
-  and no run takes `INFLIGHT` above 127 on the `outer_y` tx lanes
-  (verification plan, Not tested).
-- The sign-off's IR drop feeds the grid at all its met5 pins; the chip's bump
-  or pad plan is not known here.
+- The static IR drop feeds the block's grid at both ends of its met5 straps,
+  where the chip's straps join them. The chip's own grid and its pads or bumps
+  are not known here, so their drop is not included.
+- The tile's hand-off views, the block's sign-off across the tile boundary and
+  every path through an SRAM rest on abstracts or the SRAM's typical-only
+  model. Flat timing with the tiles' netlists covers the tile boundary, not
+  the SRAM.
+- The block's abstract gives each input's antenna gate area on one layer only.
+- Not run: DRC and LVS of the merged hand-off GDS as one layout beyond the
+  sign-off's own, metal density, dynamic IR drop, current density and
+  crosstalk (integration notes, Not measured).
 
 ## Use
 
