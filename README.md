@@ -80,6 +80,8 @@ Open or not done, with the reason:
   model. Flat timing with the tiles' netlists covers the tile boundary, not
   the SRAM.
 - The block's abstract gives each input's antenna gate area on one layer only.
+- No fault special to this project is listed for the sign-off's faults check,
+  so that check had nothing to run in the release.
 - Not run: DRC and LVS of the merged hand-off GDS as one layout beyond the
   sign-off's own, metal density, dynamic IR drop, current density and
   crosstalk (integration notes, Not measured).
