@@ -166,8 +166,8 @@ the aim of 30. Its steps, timed from the run's own output:
    * - Block: lock, design, bench, coverage and mutants
      - 596
 
-The two source checks take 1,189 s, 61% of the run, and their mutants 950 s
-of it (about 355 s a level after the bench and coverage). They are what keeps
+The two source checks take 1,189 s, 61% of the run. At each level the bench
+and coverage take about 240 s and the mutants about 350 s more, and these keep
 the run above 30 minutes. The tile's detailed routing is the longest layout
 step.
 
