@@ -131,6 +131,9 @@ the tiles' timing models, the figures through the tiles' pins are within
 0.001 ns of flat timing in func mode, and setup reads up to 40 ns pessimistic
 in shift mode, where each tile model counts as a register of both its clocks.
 The self-tests of the three checks failed as expected on all 8 bad inputs.
+The committed pin order tables are those of this run. Their first line names
+``a7b29ef-dirty``, because by then the run had written runs/signoff.csv and the
+layout picture into its checkout.
 
 The floorplan check (tile 57.9% with its taps), the scan shift simulation (5
 tile chains, 9 block chains of 3,270, 3,270, 3,270, 3,314, 597, 597, 597, 597
