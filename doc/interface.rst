@@ -486,6 +486,8 @@ Address map
      - registers of ``u_tile_sw``
    * - ``0x1000`` to ``0x107F``
      - stream buffer ``b`` at ``0x1000 + 16*b``, for ``b`` from 0 to 7
+   * - ``0x10FE``
+     - ``REVISION`` of the block
    * - ``0x10FF``
      - ``PARAMS`` of the block
    * - every other address
@@ -583,10 +585,19 @@ Block registers
      - ``PENDING[b]``
      - RO
      - ``[9:0]`` credits queued by drops
+   * - ``0x10FE``
+     - ``REVISION``
+     - RO
+     - ``[15:8]`` major, ``[7:0]`` minor revision of the block (1.1)
    * - ``0x10FF``
      - ``PARAMS``
      - RO
      - ``[3:0]`` ``LANES``, ``[7:4]`` number of tiles (4)
+
+A write to ``LEVEL``, ``PENDING``, ``REVISION`` or ``PARAMS`` is ``READ_ONLY``.
+Each bit of ``REVISION`` is driven by a tie cell of its own, so that a
+metal-only change can set the revision of a later stepping. Software must read
+``REVISION`` rather than assume it from the release.
 
 Resets
 ------
