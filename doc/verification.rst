@@ -133,6 +133,15 @@ Runs
        offsets just past each register group of every tile, unmapped offsets of
        every stream buffer and of the block, written and read (``UNMAPPED``,
        reads give 0). Upper half of tile writes set to noise.
+
+       ``REVISION`` (``0x10FE``) read against the model and against 0x0101,
+       the value of release 1.1, then written with random data, all ones and
+       all zeros (``READ_ONLY`` each time) and read after each write, unchanged.
+       Each of the 16 addresses one bit away from ``0x10FE``, ``PARAMS`` among
+       them, is read, written and read again against the model, so a decode
+       that moves or ignores an address bit answers wrongly there. ``0x10FD``
+       stands for the block's edge below ``REVISION`` among the unmapped
+       addresses.
    * - ``+test=teardown``
      - Teardown refused with words in flight, then torn down and the lanes
        re-used by an ingress lane and in the other direction. Preloads of 600
@@ -218,8 +227,8 @@ Runs
    * - ``+test=random_start``
      - Random values on every input, random configuration requests, then every
        reset at its minimum length. The block must come out of reset with
-       clean outputs and every register at its reset value, then carry
-       traffic.
+       clean outputs and every register at its reset value (``PARAMS`` and
+       ``REVISION`` at their constant values), then carry traffic.
    * - ``+test=workload +seed=1``, ``+test=workload +seed=2``
      - The sustained workload, below, then a network reset after which every
        agent ``tx_data`` must read 0.
@@ -232,9 +241,12 @@ Run times
 The sign-off's bench check runs the twelve runs four at a time in Verilator.
 Together they took 13.6 s at the block level and 13.5 s at the tile level
 when the runs were changed, and 15.5 s and 14.5 s in the release run, within
-the 40 s that the sign-off allows for them. Every caller of the
-configuration requester waits on one event that the requester raises after
-each access. A wait on each caller's own ticket made Verilator evaluate several
+the 40 s that the sign-off allows for them. With the ``REVISION`` checks in
+the config run they took 18.0 s at the block level and 18.1 s at the tile
+level, with both levels' source checks and a layout run sharing the machine;
+the config row below is from that run, the other rows from the release run.
+Every caller of the configuration requester waits on one event that the
+requester raises after each access. A wait on each caller's own ticket made Verilator evaluate several
 hundred trigger expressions at every time step, and the runs then took 49 s.
 
 .. list-table::
@@ -249,9 +261,9 @@ hundred trigger expressions at every time step, and the runs then took 49 s.
      - 0.52 s
      - 0.51 s
    * - ``test=config``
-     - 211 us
-     - 1.32 s
-     - 1.40 s
+     - 221 us
+     - 1.35 s
+     - 1.52 s
    * - ``test=teardown``
      - 158 us
      - 0.77 s
@@ -341,6 +353,45 @@ The lanes run takes the following steps in order.
    register in the cycle after the FIFO shows it, so the lane holds a word in
    every cycle and ``INGRESS`` must read 3 in every tile, three times each.
 6. A network reset, after which every agent ``tx_data`` must read 0.
+
+Revision mutants
+----------------
+
+``make revision-mutants`` (``scripts/revision_mutants.mk``) shows that the
+bench catches a wrong revision. Each patch in
+``tests/cases/revision_mutants`` changes one thing of ``REVISION`` in
+``rtl/cfg_decoder.sv``, and is applied to a copy of ``rtl/`` under
+``build/checks/revision_mutants/``. The config run (``+test=config``) is
+simulated on each copy with the project's four-state simulator
+(``$(SIMULATE)`` in ``tools/tools.mk``, with the kit's cell models for the tie
+cells) and must fail, and on an unpatched copy (the control) it must pass. The
+target prints one line per mutant, ``caught`` with the first error or
+``SURVIVED``, and a summary, and fails if a mutant survives, does not build or
+does not apply, or if the control fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Change
+   * - ``minor_bit0``, ``minor_bit7``
+     - bit 0 or bit 7 of ``REVISION_MINOR`` inverted
+   * - ``major_bit0``, ``major_bit6``
+     - bit 0 or bit 6 of ``REVISION_MAJOR`` inverted
+   * - ``decode_bit0``, ``decode_bit1``, ``decode_bit12``
+     - the decoded address ``0x10FE`` with bit 0, 1 or 12 inverted
+       (``0x10FF``, ``0x10FC``, ``0x00FE``)
+   * - ``decode_ignores_bit8``
+     - address bit 8 left out of the decode, so ``0x11FE`` also reads 0x0101
+   * - ``read_arm_zero``, ``read_arm_params``
+     - the read arm returns 0, or ``PARAMS``
+   * - ``write_arm_unmapped``
+     - ``revision_hit`` left out of the ``READ_ONLY`` condition, so a write
+       gives ``UNMAPPED``
+   * - ``tie_swap_bit0``, ``tie_swap_bit15``
+     - the ``HI`` and ``LO`` outputs of one bit's tie cell swapped: bit 0
+       reads 0, bit 15 reads 1
 
 Not tested
 ----------
