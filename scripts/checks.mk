@@ -114,3 +114,5 @@ check-reset-x-netlist:
 	grep -q '^reset X check: PASS' $(CHECKS)/reset/netlist.log && [ -z "$$status" ]
 -include scripts/flow_gate.mk
 -include scripts/handoff.mk
+-include scripts/revision_ties.mk
+-include scripts/revision_mutants.mk
