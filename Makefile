@@ -13,7 +13,7 @@ all: noc_tile-gds carnelian_noc-place
 -include model/model.mk
 
 BLOCK_CI_STAGE ?= carnelian_noc-gds
-BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/placed.def
+BLOCK_CI_DEF ?= $(BUILD)/carnelian_noc/final/carnelian_noc.def
 -include scripts/checks.mk
 
 # checks of the sources at both levels: lock, design, testbench, coverage and mutants
@@ -30,8 +30,9 @@ ci-tile: noc_tile-gds
 	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/placed.def -j $(THREADS) --out $(CI)/early/noc_tile
 	$(MAKE) --no-print-directory noc_tile-equivalence
 
-# the block at full size through GDS, its gate, its early constraints check and its equivalence
-ci-block: ci-tile
+# the block at full size through GDS (the ECO on release 1.0's block), its gate, its early constraints check
+# and its equivalence
+ci-block: noc_tile-gds
 	$(MAKE) --no-print-directory $(BLOCK_CI_STAGE)
 	$(MAKE) --no-print-directory flow-gate-block
 	signoff run signoff/carnelian_noc.toml --early $(BLOCK_CI_DEF) -j $(THREADS) --out $(CI)/early/carnelian_noc
@@ -43,10 +44,16 @@ ci-checks: ci-block
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest check-reset-x-netlist
 	$(MAKE) --no-print-directory flow-gate-selftest carnelian_noc-equivalence-selftest
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest
+	$(MAKE) --no-print-directory release-1.0-start-selftest
+	$(MAKE) --no-print-directory check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants
+	$(MAKE) --no-print-directory revision-trial
 
-# what continuous integration runs on every landing
+# what continuous integration runs on every landing; release 1.0's layouts, the tile and the source checks
+# go side by side
 test: ci
-ci: ci-tile ci-block ci-checks bench
+ci:
+	$(MAKE) --no-print-directory -j 3 release-1.0 ci-tile bench
+	$(MAKE) --no-print-directory ci-block ci-checks
 	@echo "ci: every step passed"
 
 # the whole sign-off: each level built to GDS and judged, one level at a time, then the project's own checks
@@ -68,7 +75,7 @@ signoff-release:
 
 # every script runs even when one before it fails
 SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist \
-    handoff handoff-timing handoff-selftest
+    check-revision-ties handoff handoff-timing handoff-selftest
 signoff-scripts: signoff-block
 	@failed=0; \
 	for target in $(SIGNOFF_SCRIPTS); do \

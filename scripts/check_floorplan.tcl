@@ -439,10 +439,27 @@ proc check_scan {chain_clocks tile_chains} {
     global block chain_of level
     array unset chain_of
 
+    # Spare flip-flops stay outside the chains with every input on a tie cell, so that a metal-only change can
+    # use them. A spare with an input on anything else is a fault.
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst] || ![string match spare_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+            if {$driver eq "" || ![string match *conb_1 [[[$driver getInst] getMaster] getName]]} {
+                violation "spare flop [$inst getName] has [[$iterm getMTerm] getName] on no tie cell"
+            }
+        }
+        dict set spares $inst 1
+    }
+    puts "floorplan $level: [dict size $spares] spare flops outside the chains"
+
     # every flop a scan flop
     set flops {}
     foreach inst [$block getInsts] {
-        if {![is_flop $inst]} continue
+        if {![is_flop $inst] || [dict exists $spares $inst]} continue
         if {![is_scan_flop $inst]} {
             violation "flop [$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
             continue
@@ -464,7 +481,7 @@ proc check_scan {chain_clocks tile_chains} {
         }
     }
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCE] eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm SCE] eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $spares $inst]} continue
         if {![dict exists $enabled $inst]} {
             violation "scan_en does not reach SCE of [$inst getName]"
         } elseif {[dict get $enabled $inst]} {

@@ -177,7 +177,10 @@ PIN_ORDER_DEF_carnelian_noc = $(firstword $(shell ls -t $(BLOCK_RESULTS)/6_final
 PIN_ORDER_DOC := doc/pin_order
 HANDOFF_noc_tile := $(HANDOFF)/noc_tile
 HANDOFF_carnelian_noc := $(HANDOFF)
-COMMIT = $(shell git describe --always --dirty)
+# The commit is read once, when make starts. Files that the build itself rewrites (these tables, the layout
+# pictures and the sign-off record) do not make it dirty.
+COMMIT_GENERATED := ':!doc/pin_order' ':!runs/*.png' ':!runs/signoff.csv'
+COMMIT := $(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no -- . $(COMMIT_GENERATED) | grep -q . && echo -dirty)
 
 PIN_ORDER_NETLIST_noc_tile = $(BUILD)/noc_tile/synth/noc_tile.v
 PIN_ORDER_NETLIST_carnelian_noc = $(BUILD)/carnelian_noc/synth/carnelian_noc.v

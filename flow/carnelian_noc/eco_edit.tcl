@@ -1,0 +1,182 @@
+# Revision register and spare groups of the block.
+# REVISION (0x10FE) reads the tie cells' value and answers a write with READ_ONLY. The read answer register
+# takes its new value in the cycle in which a block answer is loaded (phase[1]), so the patch is a multiplexer
+# in front of each response_data register, selected by that phase and the address decode:
+#   D = (phase[1] & address == 0x10FE) ? (write ? READ_ONLY : revision) : D of release 1.0
+source flow/eco/spares.tcl
+source flow/eco/spare_targets.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set library sky130_fd_sc_hd__
+
+# revision value, as the RTL sets it
+set rtl [read [set channel [open rtl/cfg_decoder.sv]]]
+close $channel
+if {![regexp {REVISION_MAJOR\s*=\s*8'd(\d+)} $rtl -> major] || ![regexp {REVISION_MINOR\s*=\s*8'd(\d+)} $rtl -> minor]} {
+    error "revision: no REVISION_MAJOR or REVISION_MINOR in rtl/cfg_decoder.sv"
+}
+set revision [expr {($major << 8) | $minor}]
+set read_only 5
+puts "revision: $major.$minor"
+
+proc patch_cell {name cell} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ${::library}$cell] $name]
+    if {$inst eq "NULL"} {
+        error "revision: cannot make $name"
+    }
+    lappend ::eco_new_cells $inst
+    return $inst
+}
+
+proc patch_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    lappend ::eco_touched_nets $net
+    return $net
+}
+
+proc register_output {register} {
+    set inst [[ord::get_db_block] findInst $register]
+    if {$inst eq "NULL"} {
+        error "revision: no register $register"
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {[lsearch -exact $::eco_touched_nets $net] < 0} {
+        lappend ::eco_touched_nets $net
+    }
+    return $net
+}
+
+proc connect {inst pin net} {
+    [$inst findITerm $pin] connect $net
+}
+
+# address decode and select
+set address {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend address [register_output "u_cfg_decoder.access_address\\\[$bit\\\]\$_DFFE_PP_"]
+}
+set write [register_output "u_cfg_decoder.access_write\$_DFFE_PP_"]
+set phase [register_output "u_cfg_decoder.phase\\\[1\\\]\$_DFF_P_"]
+
+set zeros {}
+set ones {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    if {(0x10FE >> $bit) & 1} {
+        lappend ones [lindex $address $bit]
+    } else {
+        lappend zeros [lindex $address $bit]
+    }
+}
+set terms {}
+foreach {kind group} [list nor4_1 [lrange $zeros 0 3] nor4_1 [lrange $zeros 4 7] and4_1 [lrange $ones 0 3] and4_1 [lrange $ones 4 7]] {
+    set index [llength $terms]
+    set inst [patch_cell eco_revision_decode_$index $kind]
+    set net [patch_net eco_revision_decode_$index]
+    foreach pin {A B C D} input $group {
+        connect $inst $pin $input
+    }
+    connect $inst [expr {$kind eq "nor4_1" ? "Y" : "X"}] $net
+    lappend terms $net
+}
+set hit [patch_cell eco_revision_hit and4_1]
+set hit_net [patch_net eco_revision_hit]
+foreach pin {A B C D} input $terms {
+    connect $hit $pin $input
+}
+connect $hit X $hit_net
+set select [patch_cell eco_revision_select and2_4]
+set select_net [patch_net eco_revision_select]
+connect $select A $hit_net
+connect $select B $phase
+connect $select X $select_net
+set write_buffer [patch_cell eco_revision_write buf_2]
+set write_net [patch_net eco_revision_write]
+connect $write_buffer A $write
+connect $write_buffer X $write_net
+
+set decode_cells $eco_new_cells
+
+# one tie cell per bit, then the answer on a write or a read, then the multiplexer at the register
+set bit_cells {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set first [llength $eco_new_cells]
+    set tie [patch_cell "u_cfg_decoder.g_revision\\\[$bit\\\].u_tie" conb_1]
+    set value_net [odb::dbNet_create $block "u_cfg_decoder.revision\\\[$bit\\\]"]
+    lappend eco_touched_nets $value_net
+    connect $tie [expr {($revision >> $bit) & 1 ? "HI" : "LO"}] $value_net
+    $tie setDoNotTouch 1
+
+    set answer_net [patch_net eco_revision_answer_$bit]
+    if {($read_only >> $bit) & 1} {
+        set answer [patch_cell eco_revision_answer_$bit or2_1]
+        connect $answer A $write_net
+        connect $answer B $value_net
+    } else {
+        set answer [patch_cell eco_revision_answer_$bit and2b_1]
+        connect $answer A_N $write_net
+        connect $answer B $value_net
+    }
+    connect $answer X $answer_net
+
+    set register [$block findInst "u_cfg_decoder.response_data\\\[$bit\\\]\$_DFFE_PP_"]
+    if {$register eq "NULL"} {
+        error "revision: no register response_data\[$bit\]"
+    }
+    set data [$register findITerm D]
+    set old_net [$data getNet]
+    lappend eco_touched_nets $old_net
+    set new_net [patch_net eco_revision_data_$bit]
+    $data disconnect
+    $data connect $new_net
+    set mux [patch_cell eco_revision_mux_$bit mux2_1]
+    connect $mux A0 $old_net
+    connect $mux A1 $answer_net
+    connect $mux S $select_net
+    connect $mux X $new_net
+    lappend bit_cells $register [lrange $eco_new_cells $first end]
+}
+
+# each bit's cells stand beside its answer register, the decode beside the address registers
+set dbu [$block getDbUnitsPerMicron]
+foreach {register cells} $bit_cells {
+    set box [$register getBBox]
+    free_sites_place $cells [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+lassign [spare_centre {u_cfg_decoder.access_address* u_cfg_decoder.access_write* u_cfg_decoder.phase*}] x y count
+puts "revision: decode at [format %.1f $x] [format %.1f $y], centre of $count registers"
+free_sites_place $decode_cells $x $y
+
+# spare groups: the egress FIFOs, the stream buffers' control, the configuration port, a grid over the rows
+# between the macros, and more where a logic cell is still over 250 um from every group
+set targets {}
+for {set buffer 0} {$buffer < 8} {incr buffer} {
+    lassign [spare_centre [list "g_buffer*$buffer*.u_fifo.*"]] x y
+    lappend targets [list fifo$buffer $x $y]
+    lassign [spare_centre [list "g_buffer*$buffer*.u_buffer.*"]] x y
+    lappend targets [list buffer$buffer $x $y]
+}
+lassign [spare_centre {u_cfg_port.*}] x y
+lappend targets [list port $x $y]
+lassign [spare_centre {u_cfg_decoder.*}] x y
+lappend targets [list decoder $x $y]
+foreach point [spare_grid 8 8] {
+    lassign $point name x y
+    if {[free_sites_area $x $y 60 30] > 1000.0} {
+        lappend targets $point
+    }
+}
+lappend targets {*}[spare_cover $targets 250.0]
+
+set spares [insert_spares $targets]
+foreach inst $spares {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $eco_touched_nets $net] < 0} {
+            lappend eco_touched_nets $net
+            $net setDoNotTouch 1
+        }
+    }
+}
+lappend eco_new_cells {*}$spares

@@ -1,0 +1,123 @@
+# ECO on a routed start: the level's edit puts its new cells into free sites, fill comes back around them,
+# and the touched nets are routed. Run by the flow's make with RUN_SCRIPT.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# start
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+}
+read_def $::env(ECO_START)
+read_sdc $::env(ECO_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+set start_nets [llength [$block getNets]]
+
+# fill cells give way, and each one that no new cell covers comes back at its place
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+source flow/eco/free_sites.tcl
+free_sites_init $fillers
+
+# the level's edit; it sets eco_new_cells and eco_touched_nets
+set eco_new_cells {}
+set eco_touched_nets {}
+source $::env(ECO_EDIT)
+
+check_placement -verbose
+
+# fill back
+set row_spans [dict create]
+foreach inst $eco_new_cells {
+    set box [$inst getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set given_way {}
+foreach filler $fillers {
+    lassign $filler name master x y orient
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set clear 1
+    if {[dict exists $row_spans $y]} {
+        foreach span [dict get $row_spans $y] {
+            lassign $span left right
+            if {$x < $right && $x + $width > $left} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {$clear} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $inst setSourceType DIST
+        incr restored
+    } else {
+        lappend given_way $name
+    }
+}
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# routes of the new and changed nets; wires of other nets stay unless the router must move them
+# the start's wires are blockages here, so the layers keep their whole capacity
+source $::env(ECO_PADDING)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach net $eco_touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+global_connect
+
+# violations left, as the router's report lists them
+set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+# record
+set added 0
+foreach inst [$block getInsts] {
+    if {[string match ECO_FILLER_* [$inst getName]]} {
+        incr added
+    }
+}
+set report [open $::env(REPORTS_DIR)/eco.txt w]
+puts $report "start [file tail $::env(ECO_START)]"
+puts $report "start_cells $start_cells"
+puts $report "new_cells [llength $eco_new_cells]"
+puts $report "touched_nets [llength $eco_touched_nets]"
+puts $report "cells_under_met1 $::free_sites_under_wire"
+puts $report "fill_given_way [llength $given_way]"
+puts $report "fill_restored $restored"
+puts $report "fill_added $added"
+puts $report "router_violations $violations"
+if {[info exists ::spare_groups]} {
+    spare_report $report $eco_new_cells
+}
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,96 @@
+# Spare cells for metal-only fixes.
+# A group stands near each target {name x y} (microns). Every input is tied to the group's tie cell,
+# outputs stay open. The flip-flop's clock is tied low, so the clock tree is unchanged.
+
+set ::spare_group_cells {
+    inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 a21oi_2 o21ai_2 xor2_1 mux2_2 buf_4 sdfxtp_1
+}
+set ::spare_library sky130_fd_sc_hd__
+
+proc spare_input_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+proc insert_spares {targets} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set spares {}
+    set ::spare_groups {}
+
+    foreach target $targets {
+        lassign $target group x y
+
+        # tie cell of the group
+        set tie_name spare_${group}_tie
+        set tie_master [$db findMaster ${::spare_library}conb_1]
+        set tie [odb::dbInst_create $block $tie_master $tie_name]
+        set low [odb::dbNet_create $block spare_${group}_low]
+        [$tie findITerm LO] connect $low
+        lappend spares $tie
+        set cells [list $tie]
+
+        set index 0
+        foreach cell $::spare_group_cells {
+            set master [$db findMaster ${::spare_library}$cell]
+            if {$master eq "NULL"} {
+                error "spares: no cell $cell"
+            }
+            set inst [odb::dbInst_create $block $master spare_${group}_${index}_$cell]
+            foreach pin [spare_input_pins $master] {
+                [$inst findITerm $pin] connect $low
+            }
+            lappend spares $inst
+            lappend cells $inst
+            incr index
+        }
+
+        # before detailed placement the group is stacked at its target and the legaliser spreads it
+        if {![info exists ::free_spans]} {
+            set dbu [$block getDbUnitsPerMicron]
+            foreach inst $cells {
+                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $inst setPlacementStatus PLACED
+            }
+            lappend ::spare_groups [list $group $x $y $x $y [llength $cells]]
+            continue
+        }
+
+        # in a routed design the group goes where the start has room and little wire near its target
+        set area 0.0
+        foreach inst $cells {
+            set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
+        }
+        lassign [free_sites_best_centre $x $y 40 5 $area] centre_x centre_y
+        free_sites_place $cells $centre_x $centre_y
+        lappend ::spare_groups [list $group $x $y $centre_x $centre_y [llength $cells]]
+    }
+    return $spares
+}
+
+# where each group stands, and how far its cells lie from the group's centre
+proc spare_report {channel cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach group $::spare_groups {
+        lassign $group name target_x target_y centre_x centre_y count
+        set spread 0.0
+        foreach inst $cells {
+            if {![string match spare_${name}_* [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $centre_y)}]
+            set spread [expr {max($spread, $distance)}]
+        }
+        puts $channel [format "spare_group %s target %.1f %.1f centre %.1f %.1f cells %d spread_um %.1f" \
+            $name $target_x $target_y $centre_x $centre_y $count $spread]
+    }
+}
