@@ -44,7 +44,7 @@ ci-checks: ci-block
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest check-reset-x-netlist
 	$(MAKE) --no-print-directory flow-gate-selftest carnelian_noc-equivalence-selftest
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest
-	$(MAKE) --no-print-directory release-1.0-start-selftest
+	$(MAKE) --no-print-directory release-1.0-start-selftest spares-report spares-report-selftest
 	$(MAKE) --no-print-directory check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants
 	$(MAKE) --no-print-directory revision-trial
 
@@ -75,7 +75,7 @@ signoff-release:
 
 # every script runs even when one before it fails
 SIGNOFF_SCRIPTS := flat-timing clock-check check-floorplan check-scan-shift check-reset-x check-reset-x-netlist \
-    check-revision-ties handoff handoff-timing handoff-selftest
+    check-revision-ties spares-report handoff handoff-timing handoff-selftest
 signoff-scripts: signoff-block
 	@failed=0; \
 	for target in $(SIGNOFF_SCRIPTS); do \

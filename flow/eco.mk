@@ -36,15 +36,18 @@ release-1.0-signoff: release-1.0
 RELEASE_1_0_SELFTEST := $(BUILD)/checks/release_1_0_start
 release-1.0-start-selftest: release-1.0
 	rm -rf $(RELEASE_1_0_SELFTEST)
-	mkdir -p $(RELEASE_1_0_SELFTEST)/build/noc_tile/final $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/final
+	mkdir -p $(RELEASE_1_0_SELFTEST)/build/noc_tile/final $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/final \
+	    $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/results/sky130hd/carnelian_noc/base
 	cp $(RELEASE_1_0_TILE_DEF) $(RELEASE_1_0_SELFTEST)/build/noc_tile/final/
+	cp $(RELEASE_1_0_BLOCK_SDC) $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/results/sky130hd/carnelian_noc/base/
 	awk '!done && /^    - u_cfg_decoder/ && /PLACED/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
 	    $(RELEASE_1_0_BLOCK_DEF) > $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/final/carnelian_noc.def
 	! cmp -s $(RELEASE_1_0_BLOCK_DEF) $(RELEASE_1_0_SELFTEST)/build/carnelian_noc/final/carnelian_noc.def
 	if (cd $(RELEASE_1_0_SELFTEST) && sha256sum --check --strict $(abspath $(RELEASE_1_0_DIGESTS))) > $(RELEASE_1_0_SELFTEST)/check.log 2>&1; then \
 	    echo "selftest changed_start: FAIL, the start check took a changed block start"; exit 1; \
 	fi
-	grep -q 'carnelian_noc.def: FAILED' $(RELEASE_1_0_SELFTEST)/check.log
+	grep -q 'carnelian_noc.def: FAILED$$' $(RELEASE_1_0_SELFTEST)/check.log
+	[ $$(grep -c ': OK$$' $(RELEASE_1_0_SELFTEST)/check.log) -eq 2 ]
 	echo "selftest changed_start: the start check refuses it: $$(grep FAILED $(RELEASE_1_0_SELFTEST)/check.log)"
 
 # ECO of the block on release 1.0's routed block and the present tile views: the revision register and spares
@@ -121,3 +124,26 @@ $(REVISION_TRIAL)/carnelian_noc.def: $(CARNELIAN_FINAL)/carnelian_noc.def flow/e
 revision-trial: $(REVISION_TRIAL)/carnelian_noc.def $(REVISION_TRIAL)/synth/carnelian_noc.v
 	$(PYTHON_EXE) scripts/revision_ties.py --rtl $(REVISION_TRIAL)/rtl/cfg_decoder.sv $(REVISION_TRIAL)/carnelian_noc.v
 	signoff run signoff/revision_trial.toml --only frozen,equiv -j $(THREADS) --out $(REVISION_TRIAL)/signoff
+
+# count, share of cell area and reach of the spare groups at both levels, and their pictures in runs/
+SPARES_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+.PHONY: spares-report
+spares-report:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spares_report.py $(NOC_TILE_FINAL)/noc_tile.def runs/noc_tile_spares.png \
+	    --lef $(SPARES_LEFS) --width 700
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spares_report.py $(CARNELIAN_FINAL)/carnelian_noc.def runs/carnelian_noc_spares.png \
+	    --lef $(SPARES_LEFS) --lef $(TILE_ABSTRACT)/noc_tile.lef --lef $(SRAM_COPY)/$(SRAM_NAME).lef --width 900
+
+# the report on a copy of the tile's DEF with one spare inverter of another size must fail
+SPARES_SELFTEST := $(BUILD)/checks/spares
+.PHONY: spares-report-selftest
+spares-report-selftest:
+	rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
+	sed '0,/\(- spare_[a-z0-9]*_1_inv_2 sky130_fd_sc_hd__\)inv_2/s//\1inv_4/' $(NOC_TILE_FINAL)/noc_tile.def > $(SPARES_SELFTEST)/resized.def
+	! cmp -s $(NOC_TILE_FINAL)/noc_tile.def $(SPARES_SELFTEST)/resized.def
+	if QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spares_report.py $(SPARES_SELFTEST)/resized.def $(SPARES_SELFTEST)/resized.png \
+	    --lef $(SPARES_LEFS) > $(SPARES_SELFTEST)/resized.log 2>&1; then \
+	    echo "selftest resized_spare: FAIL, the report passed a group with an inv_4"; exit 1; \
+	fi
+	grep -q 'spares: FAIL, group .* inv_4' $(SPARES_SELFTEST)/resized.log
+	echo "selftest resized_spare: the report fails as expected: $$(grep -m1 'spares: FAIL' $(SPARES_SELFTEST)/resized.log | cut -c1-80)"

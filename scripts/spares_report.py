@@ -1,6 +1,7 @@
 """Spare groups of a layout: count, share of cell area, reach, and a picture with the groups marked."""
 import argparse
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -38,6 +39,7 @@ orients_swapped = {"E", "W", "FE", "FW"}
 counts = {"cell": 0, "macro": 0, "spare": 0, "patch": 0}
 areas = {"cell": 0.0, "spare": 0.0, "patch": 0.0}
 groups = {}
+kinds = {}
 macros = []
 logic = []
 for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components, re.M | re.S):
@@ -70,6 +72,7 @@ for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components, re.M | re.S):
     if kind == "spare":
         group = name.split("_")[1]
         groups.setdefault(group, []).append(((x + width / 2) / units, (y + height / 2) / units))
+        kinds.setdefault(group, []).append(master.replace("sky130_fd_sc_hd__", ""))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -98,9 +101,20 @@ centres = [(sum(x for x, y in cells) / len(cells), sum(y for x, y in cells) / le
 spread = max(max(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for x, y in cells)
              for cells, (cx, cy) in zip(groups.values(), centres))
 reach = max(min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) for x, y in logic)
+# every group holds the planned cells and its tie cell
+plan = re.search(r"set ::spare_group_cells \{(.*?)\}", open("flow/eco/spares.tcl").read(), re.S).group(1).split()
+faults = [f"group {group} holds {' '.join(sorted(cells))}" for group, cells in kinds.items()
+          if sorted(cells) != sorted(plan + ["conb_1"])]
+if not groups:
+    faults.append("no spare group")
 total = areas["cell"] + areas["spare"] + areas["patch"]
 print(f"spares: {len(groups)} groups, {counts['spare']} cells, {areas['spare']:.0f} um2 of {total:.0f} um2 of cells "
       f"({100 * areas['spare'] / total:.2f}%), cells within {spread:.1f} um of their group's centre, "
       f"every logic cell within {reach:.1f} um of a group's centre")
 print(f"spares picture: {counts['spare']} spare cells, {counts['patch']} revision cells, "
       f"{counts['cell']} other cells, {counts['macro']} macros in {arguments.png}")
+for fault in faults:
+    print(f"spares: FAIL, {fault}, not the plan's {len(plan) + 1} cells")
+if faults:
+    sys.exit(1)
+print(f"spares: PASS, every group holds the plan's {len(plan) + 1} cells")
