@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone before any design work,
 in three passes: ordinary operation; limits, errors and mode changes; and the
 area, pin, timing, clock and power budgets. A second review of the plan added
 R-11 to R-14, the tile's first layout R-15, and the block's first route
-R-16 and R-17. Each row gives the failing case that was worked through the plan,
+R-16 and R-17. The review of the release 1.1 plan (revision register and spare
+cells by ECO on the release 1.0 layouts) added R-18 to R-22. Each row gives the failing case that was worked through the plan,
 its severity, the fix that the specification now carries, and the test or run
 that covers it with its present result.
 
@@ -170,6 +171,53 @@ that covers it with its present result.
      - Each port buffer is moved to its pin after global placement, in both
        levels. The block then routed with no violation.
      - Block layout of the record Block, pin openings and port buffers.
+
+   * - R-18
+     - The release 1.0 start and the 1.1 results in one build folder. The
+       block's start would be rebuilt from the 1.1 RTL and the new tile views,
+       since a change of netlist or views redoes the layout from the
+       floorplan, and would no longer be the signed-off block.
+     - serious
+     - Release 1.0 is built from its commit (a7b29ef) in a folder of its own,
+       and the ECO checks the digests of its routed DEFs and written
+       constraints before it reads them.
+     - ``make release-1.0-start-selftest``: the check refuses a copy of the
+       block's start with one coordinate changed.
+   * - R-19
+     - A ``[frozen]`` start given as the flow's database cannot be read by the
+       sign-off, whose OpenROAD cannot read the router's database.
+     - serious
+     - Every ``[frozen]`` start is a DEF, read with the present LEFs. The
+       tile's abstract keeps release 1.0's pins and outline, which the tile's
+       own frozen check holds.
+     - The sign-off's frozen check at both levels and in the metal-only
+       trial (run record Release 1.1).
+   * - R-20
+     - Revision bits folded into the read multiplexer leave no tie cell to
+       move, so the revision would not be metal-programmable.
+     - serious
+     - One ``conb_1`` per bit, instantiated in the RTL, marked dont_touch and
+       chosen by the parameter's bit.
+     - ``make check-revision-ties`` on the synthesized and final netlists, its
+       self-test, its failure on a block synthesized with the revision as a
+       constant (``check-revision-ties-folded``), and the metal-only trial.
+   * - R-21
+     - Spare cells swept as dead gates by a later repair or sweep, and spare
+       flip-flops counted as changes of the clock tree.
+     - moderate
+     - Every spare and tie net is marked dont_touch. The block's frozen check
+       excepts the spare flip-flops, whose clocks are tied low.
+     - The frozen check, and the count of spares in the final netlists
+       against the plan (run record Release 1.1).
+   * - R-22
+     - A level laid out anew cannot pass a ``[frozen]`` check that keeps
+       placement.
+     - moderate
+     - A level laid out anew keeps only ports, pins, pin order and outline
+       against release 1.0, with no except list, and its record of the ECO
+       attempts stands in place of the frozen figures.
+     - The tile, laid out anew (run record Tile spares by ECO), and its
+       frozen check.
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

@@ -977,6 +977,69 @@ on ``net_clk``, so its arcs in the models hold it to the functional budget. No
 capture mode is defined, and the capture cycles between shifts were neither
 constrained nor timed.
 
+Revision register
+-----------------
+
+``REVISION`` (``0x10FE``, read-only) reads the block's revision as
+``[15:8]`` major and ``[7:0]`` minor, ``0x0101`` for release 1.1. A write to
+it returns ``READ_ONLY`` (5) and changes nothing. Software and production test
+should read it rather than infer the revision from the release. Before release
+1.1 the address was unmapped and read 0.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only fixes, named
+``spare_GROUP_INDEX_CELL``. Each group holds a ``conb_1`` tie cell, two
+``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an
+``xor2_1``, a ``mux2_2``, a ``buf_4`` and a ``sdfxtp_1``. Every input is on
+the group's tie net ``spare_GROUP_low``, every output is open, and every spare
+and tie net is marked dont_touch. The spare flip-flop's clock, scan enable and
+scan data are tied low too, so it is outside the clock tree and the scan
+chains. A fix that uses a spare cuts its inputs from the tie net and connects
+its output, and a fix that uses the flip-flop also joins its clock to the
+nearest leaf of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of cell area
+     - Farthest logic cell from a group
+   * - ``noc_tile`` (each copy)
+     - 25
+     - 325
+     - 1.27%
+     - 131 um
+   * - ``carnelian_noc``
+     - 76
+     - 988
+     - 2.09%
+     - 254 um
+
+The pictures runs/noc_tile_spares.png and runs/carnelian_noc_spares.png mark
+the groups (red) and the revision logic (orange). The spares are outside the
+equivalence checks' concern, since no output or register depends on them, and
+the sign-off's equivalence passes with them at both levels. The sign-off's
+structure check lists the spare flip-flops' clock pins as undriven, which is
+their tied state.
+
+Metal-only changes
+------------------
+
+A change of revision moves tie connections alone. For each bit whose value
+changes, the bit's net moves from one output of its own tie cell
+``u_cfg_decoder.g_revision[b].u_tie`` to the other (``HI`` for 1, ``LO`` for
+0), and the net is routed again. ``make revision-trial`` did this for
+revision 1.2 on the release 1.1 layout: two bits moved, two nets were
+rerouted, no cell was added, removed, resized or moved, the sign-off's frozen
+check held the base layers, and its equivalence check proved the result equal
+to the RTL at 1.2 (record Metal-only revision trial). The RTL of the new
+revision changes ``REVISION_MAJOR`` or ``REVISION_MINOR`` in
+``rtl/cfg_decoder.sv`` alone.
+
 Flat timing
 -----------
 

@@ -391,7 +391,8 @@ Test
 ----
 
 Every flip-flop is a mux-D scan flip-flop, swapped in after the floorplan and
-stitched by location after the first global placement. No chain crosses a
+stitched by location after the first global placement. The spare flip-flops
+are the exception and stay outside the chains (Spare cells). No chain crosses a
 clock domain, so no lock-up latches are needed, and no chain ends on the first
 stage of a synchronizer.
 
@@ -412,6 +413,97 @@ Clock gates are the kit's ``sdlclkp`` cells, opened by ``scan_en`` during shift.
 Only data registers are gated: the 32 data bits of each crossbar output lane,
 enabled by the lane's incoming ``valid``, and the stream buffer's read register.
 Every gate is open while its domain's reset is asserted.
+
+Revision
+--------
+
+The block's ``REVISION`` register (``0x10FE``) reads the major and minor
+revision, 1.1 for release 1.1. Its value is the pair of parameters
+``REVISION_MAJOR`` and ``REVISION_MINOR`` of the configuration decoder, so the
+RTL of a later revision differs in those values alone. Each of its 16 bits is
+driven by a ``conb_1`` tie cell of its own (``g_revision[b].u_tie``), marked
+dont_touch, whose ``HI`` or ``LO`` output drives a net that reaches only that
+bit of the read multiplexer. Synthesis cannot fold such a bit, and a metal-only
+change sets it by moving its net to the tie cell's other output. The check on
+the final netlist (``make check-revision-ties``) fails unless every bit has its
+own tie cell on the output that the parameters ask for, and its net reaches the
+data input of that bit's answer register alone.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes. A group holds 13
+cells: a ``conb_1`` tie cell, two ``inv_2``, two ``nand2_2``, two ``nor2_2``,
+an ``a21oi_2``, an ``o21ai_2``, an ``xor2_1``, a ``mux2_2``, a ``buf_4`` and a
+``sdfxtp_1``. That covers an inverted or added term, a gated enable, a counter
+bit, a select, a long wire and a state bit, at a drive strength that serves a
+local net. Every input is tied to the group's ``LO`` output and every output is
+open. The flip-flop's clock is tied low as well, so it is no sink of the clock
+tree, and it stays outside the scan chains with its scan enable and scan data
+tied low. Being a scan flip-flop, it can join a chain in a later fix. Every
+spare and every tie net is marked dont_touch, and the spares are named
+``spare_GROUP_INDEX_CELL``.
+
+Groups stand at a grid over the core and at the centre of the registers of the
+logic that a fix is most likely to touch. Each group is placed compactly, where
+the layout has free sites near its target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Targets
+     - Groups
+     - Cells
+     - Share of cell area
+     - Reach
+   * - Tile
+     - 4 x 5 grid; select registers, each ingress lane, configuration
+       registers, in-flight counters
+     - 25
+     - 325
+     - 1.27%
+     - 131 um
+   * - Block
+     - each egress FIFO and each stream buffer's control, the configuration
+       port and decoder, an 8 x 8 grid where the rows have room, and more until
+       every logic cell is within 250 um of a target
+     - 76
+     - 988
+     - 2.09%
+     - 254 um
+
+Reach is the largest distance from a logic cell to the centre of its nearest
+group, and a group's cells lie within 17 um (tile) and 26 um (block) of their
+centre. Both figures come from ``scripts/spares_report.py`` on the final
+layouts, and the runs/ pictures mark the groups.
+
+The tile places its spares after global placement, and detailed placement
+legalises them with the rest. The block's spares were laid into the routed
+release 1.0 block by the ECO described below.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the revision register and the spare cells. It is an ECO on the
+signed-off layouts of release 1.0 (commit a7b29ef), which ``make`` rebuilds from
+that commit in a folder of its own, ``build/release_1_0``. The ECO refuses a
+start whose DEF or written constraints differ from the digests in
+``flow/eco/release_1_0.sha256``.
+
+- Tile: the spares alone; its function is unchanged. The ECO on the routed
+  tile left 54 to 83 router violations in four attempts (run record Tile spares
+  by ECO), so the tile is laid out anew from the same netlist. It keeps the
+  ports, pin shapes, pin order and outline of release 1.0, so the block reads
+  the new tile through an abstract with the same pins and outline.
+- Block: on the routed release 1.0 block, read from its DEF with the new tile's
+  views, the ECO places the revision logic and the spares into free sites,
+  restores the fill around them and routes the new and changed nets. Every
+  release 1.0 cell keeps its place. The revision logic is a multiplexer in front
+  of each ``response_data`` register, selected in ``phase[1]`` by the decode of
+  ``0x10FE``, and 16 tie cells with one ``or2``/``and2b`` each for the answer
+  (``READ_ONLY`` on a write, the revision on a read). The sign-off's
+  equivalence check proves the result equal to the synthesized 1.1 RTL.
 
 RTL freeze
 ----------
@@ -443,3 +535,9 @@ The outline is fixed with the RTL:
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and comes with the runs that show its effect on both levels.
+
+The RTL changed once after the freeze, for release 1.1. A review of release
+1.0 for chip integration found that the block had no spare cells for
+metal-only fixes and that software could not read which revision of the block
+it ran on. The change adds ``REVISION`` to the configuration decoder and
+nothing else; the tile's RTL is unchanged.

@@ -1,0 +1,87 @@
+Block ECO, release 1.1
+======================
+
+Release 1.1's block is release 1.0's routed block with the revision register
+and 76 spare groups laid in (``make carnelian_noc-eco``, ``flow/eco/eco.tcl``
+with ``flow/carnelian_noc/eco_edit.tcl``). The ECO reads release 1.0's final
+DEF with the new tile's abstract and release 1.0's written constraints, whose
+digests it checks first. Fill cells give way, every new cell goes into sites
+that were under fill, the fill comes back around the new cells, and the new
+and changed nets are routed with every other wire kept unless the router must
+move it. Every release 1.0 cell keeps its place.
+
+Patch
+-----
+
+The synthesized 1.1 block differs from release 1.0 in the answer register's
+input alone, so the patch is written by hand and proved by the sign-off's
+equivalence check against the synthesized 1.1 RTL:
+
+- a decode of ``access_address == 0x10FE`` (two ``nor4``, three ``and4``) and
+  its select with ``phase[1]`` (``and2_4``), a ``buf_2`` on ``access_write``;
+- per bit, the tie cell ``u_cfg_decoder.g_revision[b].u_tie``, an ``or2``
+  (bits 0 and 2, where ``READ_ONLY`` is 1) or ``and2b`` choosing
+  ``READ_ONLY`` on a write and the revision on a read, and a ``mux2`` before
+  ``response_data[b]``, whose old input becomes the multiplexer's other input.
+
+That is 55 cells. Each bit's cells stand beside its register, the decode
+beside the address registers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (ECO)
+   * - Cells added (sign-off frozen check)
+     -
+     - 1,043 (55 revision, 988 spare)
+   * - Cells removed, resized, moved
+     -
+     - 0, 0, 0
+   * - Nets rerouted (sign-off frozen check)
+     -
+     - 165 touched by the ECO; see Release 1.1 for the sign-off's count
+   * - Fill cells given way, restored in place, added
+     -
+     - 1,335, 286,854, 844
+   * - Router violations
+     - 0
+     - 0
+   * - Setup, slow, flow's extraction (ns)
+     - +0.286
+     - +0.199
+   * - Hold, fast, flow's extraction (ns)
+     - +0.056
+     - +0.057
+
+The ECO's global and detailed routes took 0.8 s and 1.6 s. The sign-off's
+setup, hold, cell area, power and router figures before and after are in the
+record Release 1.1.
+
+Runs that failed
+----------------
+
+The first run placed the whole patch at the centre of the 16 answer
+registers, which lie up to 650 um apart. ``response_data[15]`` missed setup
+by 2.18 ns: its old driver, an ``o2bb2ai_1``, drove 0.06 pF to the far
+multiplexer with a 2.03 ns edge. Each bit's cells now stand beside their
+register.
+
+Before that, the ECO read the level's constraints as written in the project,
+whose port budgets count from the clock arrival only once the tree is built,
+and the final report showed -5.10 ns from ``scan_en``. It now reads the
+constraints that release 1.0's flow wrote after its tree, which the digest
+file covers.
+
+The sign-off's netlist reader refused a net and a cell of the same name, so
+the patch's nets end in ``_net``.
+
+With an 8 x 8 grid and the 18 groups at the egress FIFOs, the stream buffers'
+control and the configuration port and decoder, 54 groups left the link
+buffers in the channel between the tiles 535 um from the nearest group. Groups
+are now added at the farthest logic cell until every one lies within 250 um
+of a target (76 groups, farthest cell 254 um from a group's centre).

@@ -1,0 +1,85 @@
+Tile spares by ECO
+==================
+
+Release 1.1 adds 25 spare groups (325 cells) to the tile. They were first laid
+into the routed release 1.0 tile as an ECO (``make noc_tile-eco-trial``,
+``flow/eco/eco.tcl`` with ``flow/noc_tile/eco_edit.tcl``): the fill cells
+give way, each new cell goes into free sites, the fill comes back around it,
+and the tie nets are routed with every other wire kept unless the router must
+move it. Four attempts left 54 to 83 router violations each, so the tile of
+release 1.1 is laid out anew from the same synthesized netlist with the spares
+placed after global placement. Its ``[frozen]`` check then keeps only the
+ports, pin shapes, pin order and outline of release 1.0.
+
+Control
+-------
+
+The start itself routes clean. Read from release 1.0's DEF and routed again
+with nothing changed, the router reports no violation, and its own check of the
+start finds none.
+
+Attempts
+--------
+
+Each attempt read the violations that the one before left and the router's
+log. All four used the same 25 targets: a 4 x 5 grid over the core and the
+centres of the select registers, of each ingress lane, of the configuration
+registers and of the in-flight counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Placement of the spares
+     - Violations, first pass
+     - Violations left
+   * - 1
+     - stacked at each target and legalised with every start cell locked;
+       81 cells moved over 12 rows, one flip-flop 145.7 um
+     - 1,008
+     - 76 (57 shorts, 17 spacing, 2 opens)
+   * - 2
+     - own placement into the sites under fill, each group compact (cells
+       within 9 to 61 um of its centre) where most sites are free within
+       40 um of the target
+     - not kept
+     - 83
+   * - 3
+     - as 2, at the point within 40 um with room for the group and the least
+       met1 and met2 of the start over it
+     - not kept
+     - 58
+   * - 4
+     - as 3, with each cell in sites clear of met1 if any lie within 30 um
+     - 922
+     - 54 (19 met2 shorts, 12 met3 shorts, 11 met1 shorts, 16 spacing)
+
+The violations of every attempt stood mostly near (270, 510) um, at the
+ingress side of the crossbar, where the router reported more nets than
+tracks, and away from every spare group. The nets there were start nets that
+the router had moved to make way.
+
+Cause
+-----
+
+At 58% utilization the tile's met1 covers nearly all of its free sites. Of
+the 77,996 free sites (those under fill) only 1,836 lie clear of met1, in spans too short for
+most spare cells, and in attempt 4, 285 of the 325 cells still stood under
+another net's met1. Each such cell shorts that wire through its own contacts
+and pin access, so the router must move the wire, and the moved nets crowd
+the crossbar's ingress side, where global routing of release 1.0 already asked
+for up to 146% of the tracks. A second call of the router on the result of
+attempt 2 went back above 250 violations within its first passes and was
+stopped. A block-level ECO with the same scripts, on rows that are less
+crowded, routed clean (record Block ECO, release 1.1).
+
+Laid out anew
+-------------
+
+Release 1.1's tile is the release 1.0 netlist laid out by the flow, with
+``flow/noc_tile/spare_plan.tcl`` run after global placement: the groups are
+stacked at their targets, inputs tied and marked dont_touch, and detailed
+placement spreads them. The route closed with no violation. The sign-off's
+frozen check against release 1.0 passes on ports, pins, pin order and
+outline; its figures (cells added 1,052, removed 1,450, resized 2,637, moved
+21,861, nets rerouted 24,481) show a new layout, as expected.
