@@ -12,9 +12,11 @@ RELEASE_1_0_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-di
 
 .PHONY: release-1.0 release-1.0-start release-1.0-signoff release-1.0-start-selftest
 
+# a shallow checkout fetches the history that holds release 1.0
 $(RELEASE_1_0)/Makefile:
 	rm -rf $(RELEASE_1_0)
 	mkdir -p $(RELEASE_1_0)
+	git rev-parse --quiet --verify $(RELEASE_1_0_COMMIT)^{commit} > /dev/null || git fetch --quiet --unshallow origin
 	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)
 
 # both levels to GDS, as release 1.0's own make builds them

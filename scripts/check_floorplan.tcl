@@ -439,13 +439,13 @@ proc check_scan {chain_clocks tile_chains} {
     global block chain_of level
     array unset chain_of
 
-    # Spare flip-flops stay outside the chains with every input on a tie cell, so that a metal-only change can
-    # use them. A spare with an input on anything else is a fault.
+    # Spare flip-flops stay outside the chains with every input but the clock on a tie cell, so that a
+    # metal-only change can use them. A spare with another input on anything else is a fault.
     set spares {}
     foreach inst [$block getInsts] {
         if {![is_flop $inst] || ![string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
             set net [$iterm getNet]
             set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
             if {$driver eq "" || ![string match *conb_1 [[[$driver getInst] getMaster] getName]]} {

@@ -67,12 +67,6 @@ from = ["u_tile_nw.cfg_rdata[10]", "u_tile_nw.cfg_rdata[11]", "u_tile_nw.cfg_rda
 to = ["u_cfg_decoder.response_data"]
 reason = "each tile drives the upper six bits of its read data low, since its data is a 10-bit count or result code, so they never change"
 
-# spare flip-flops
-[[allow]]
-what = "undriven"
-names = ["spare_*_sdfxtp_1.CLK"]
-reason = "each spare flip-flop has its clock pin on its group's tie cell, low, until a metal-only fix uses it"
-
 # configuration write data beyond the registers' width
 [[allow]]
 what = "unread_input"
@@ -91,4 +85,4 @@ sources.VSS = [["met5", 0.80, 15.44], ["met5", 2647.88, 15.44], ["met5", 0.80, 7
 start = "build/release_1_0/build/carnelian_noc/final/carnelian_noc.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_*_sdfxtp_1"]
-reason = "the spare flip-flops are added cells with a clock pin, which the clock tree check counts, though their clock is tied low and the tree is unchanged"
+reason = "the spare flip-flops are added sinks of the clock tree, each on the nearest net_clk leaf; no buffer of the tree moves or changes"

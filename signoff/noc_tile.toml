@@ -105,12 +105,6 @@ from = ["g_ingress[*].u_ingress.u_fifo.memory"]
 to = ["u_crossbar.input_data"]
 reason = "FIFO words, read by the network clock only where the synchronized write pointer shows them written"
 
-# spare flip-flops
-[[allow]]
-what = "undriven"
-names = ["spare_*_sdfxtp_1.CLK"]
-reason = "each spare flip-flop has its clock pin on its group's tie cell, low, until a metal-only fix uses it"
-
 # configuration data beyond the result codes
 [[allow]]
 what = "constant_output"

@@ -1,8 +1,9 @@
 # Revision register and spare groups of the block.
 # REVISION (0x10FE) reads the tie cells' value and answers a write with READ_ONLY. The read answer register
-# takes its new value in the cycle in which a block answer is loaded (phase[1]), so the patch is a multiplexer
-# in front of each response_data register, selected by that phase and the address decode:
+# takes its new value in the cycle in which a block answer is loaded (phase[1]), so the patch selects in front
+# of each response_data register, by that phase and the address decode:
 #   D = (phase[1] & address == 0x10FE) ? (write ? READ_ONLY : revision) : D of release 1.0
+# The old input, which arrives last, passes one a21o; the select and the answer are ready long before it.
 source flow/eco/spares.tcl
 source flow/eco/spare_targets.tcl
 
@@ -90,6 +91,11 @@ set select_net [patch_net eco_revision_select]
 connect $select A $hit_net
 connect $select B $phase
 connect $select X $select_net
+set hold [patch_cell eco_revision_hold nand2_4]
+set hold_net [patch_net eco_revision_hold]
+connect $hold A $hit_net
+connect $hold B $phase
+connect $hold Y $hold_net
 set write_buffer [patch_cell eco_revision_write buf_2]
 set write_net [patch_net eco_revision_write]
 connect $write_buffer A $write
@@ -129,11 +135,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set new_net [patch_net eco_revision_data_$bit]
     $data disconnect
     $data connect $new_net
-    set mux [patch_cell eco_revision_mux_$bit mux2_1]
-    connect $mux A0 $old_net
-    connect $mux A1 $answer_net
-    connect $mux S $select_net
-    connect $mux X $new_net
+    set take [patch_cell eco_revision_take_$bit and2_1]
+    set take_net [patch_net eco_revision_take_$bit]
+    connect $take A $answer_net
+    connect $take B $select_net
+    connect $take X $take_net
+    set merge [patch_cell eco_revision_merge_$bit a21o_1]
+    connect $merge A1 $old_net
+    connect $merge A2 $hold_net
+    connect $merge B1 $take_net
+    connect $merge X $new_net
     lappend bit_cells $register [lrange $eco_new_cells $first end]
 }
 
@@ -169,14 +180,23 @@ foreach point [spare_grid 8 8] {
 lappend targets {*}[spare_cover $targets 250.0]
 
 set spares [insert_spares $targets]
+lappend eco_new_cells {*}$spares
+
+# each spare flip-flop on the nearest leaf of the net_clk tree
+foreach net [spare_clocks $spares clkbuf_leaf_*_net_clk] {
+    if {[lsearch -exact $eco_touched_nets $net] < 0} {
+        lappend eco_touched_nets $net
+    }
+}
+
+# every spare and its tie net kept by later repairs and sweeps
 foreach inst $spares {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $eco_touched_nets $net] < 0} {
+        if {$net ne "NULL" && [string match spare_* [$net getName]] && [lsearch -exact $eco_touched_nets $net] < 0} {
             lappend eco_touched_nets $net
             $net setDoNotTouch 1
         }
     }
 }
-lappend eco_new_cells {*}$spares

@@ -1,6 +1,6 @@
 # Spare cells for metal-only fixes.
 # A group stands near each target {name x y} (microns). Every input is tied to the group's tie cell,
-# outputs stay open. The flip-flop's clock is tied low, so the clock tree is unchanged.
+# outputs stay open. The flip-flop's clock is tied low here; the caller puts it on a clock.
 
 set ::spare_group_cells {
     inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 a21oi_2 o21ai_2 xor2_1 mux2_2 buf_4 sdfxtp_1
@@ -93,4 +93,71 @@ proc spare_report {channel cells} {
         puts $channel [format "spare_group %s target %.1f %.1f centre %.1f %.1f cells %d spread_um %.1f" \
             $name $target_x $target_y $centre_x $centre_y $count $spread]
     }
+}
+
+# each spare flip-flop's clock on the leaf net of a built tree (leaf buffers whose name fits the pattern) with the
+# nearest flip-flop; leaves that clock a macro keep their load; returns the leaf nets that gained a sink
+proc spare_clocks {spares pattern} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sinks {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set points {}
+                    break
+                }
+                lappend points [[$iterm getInst] getLocation]
+            }
+        }
+        if {[llength $points]} {
+            lappend sinks $net $points
+        }
+    }
+    if {[llength $sinks] == 0} {
+        error "spares: no leaf buffer fits $pattern"
+    }
+    set nets {}
+    foreach inst $spares {
+        if {![string match *sdfxtp_1 [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set clock NULL
+        set distance inf
+        foreach {net points} $sinks {
+            foreach point $points {
+                set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set clock $net
+                }
+            }
+        }
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $clock
+        $inst setDoNotTouch $keep
+        if {[lsearch -exact $nets $clock] < 0} {
+            lappend nets $clock
+        }
+        puts "spares: [$inst getName] on [$clock getName], [format %.1f [expr {$distance / double($dbu)}]] um from its nearest sink"
+    }
+    return $nets
 }

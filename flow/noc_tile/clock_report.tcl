@@ -43,9 +43,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
     if {$inst eq "NULL" || [string match *dlclkp* [[$inst getMaster] getName]]} continue
-
-    # spare flip-flops have their clock tied low
-    if {[string match spare_* [$inst getName]]} continue
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
     if {![regexp {\((\S+) \^\) r ([-0-9.eE]+):([-0-9.eE]+)} $text -> clock early late]} {
         error "clock report: no rising arrival at $name"

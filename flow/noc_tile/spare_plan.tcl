@@ -16,17 +16,19 @@ foreach {name patterns} {
     lappend spare_targets [list $name $x $y]
 }
 
-# the tie nets and every spare are kept by repairs and sweeps
 set spare_cells [insert_spares $spare_targets]
+
+# the tie nets and every spare are kept by repairs and sweeps
 set spare_nets {}
 foreach inst $spare_cells {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $spare_nets $net] < 0} {
+        if {$net ne "NULL" && [string match spare_* [$net getName]] && [lsearch -exact $spare_nets $net] < 0} {
             lappend spare_nets $net
             $net setDoNotTouch 1
         }
     }
 }
+
 puts "spares: [llength $spare_cells] cells in [llength $spare_targets] groups"

@@ -1,3 +1,13 @@
+# Spare flip-flops join the nearest net_clk leaf once the tree is built, so that they do not shape it.
+source flow/eco/spares.tcl
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_sdfxtp_1 [$inst getName]]} {
+        lappend spare_flops $inst
+    }
+}
+spare_clocks $spare_flops clkbuf_leaf_*_net_clk
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(NOC_TILE_SDC)
