@@ -16,6 +16,10 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# The repair may place the cells again, which pulls port buffers away from their pins (58 of them up to
+# 400 um once the spares were in), so they go back before legalisation.
+source [file dirname [info script]]/../port_buffers.tcl
+
 source [file dirname [info script]]/padding.tcl
 detailed_placement
 check_placement -verbose
