@@ -182,11 +182,71 @@ lappend targets {*}[spare_cover $targets 250.0]
 set spares [insert_spares $targets]
 lappend eco_new_cells {*}$spares
 
-# each spare flip-flop on the nearest leaf of the net_clk tree
-foreach net [spare_clocks $spares clkbuf_leaf_*_net_clk] {
-    if {[lsearch -exact $eco_touched_nets $net] < 0} {
-        lappend eco_touched_nets $net
+# Each spare flip-flop joins the net_clk leaf with the nearest flip-flop, among leaves driven at strength 4 or
+# more that clock no macro, so that the added wire costs the leaf little slew.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_net_clk [$inst getName]] || ![regexp {_(4|6|8|12|16)$} [[$inst getMaster] getName]]} {
+        continue
     }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sinks {}
+            break
+        }
+        if {[$iterm isInputSignal]} {
+            lappend sinks [[$iterm getInst] getLocation]
+        }
+    }
+    if {[llength $sinks]} {
+        lappend leaves $sinks $net
+    }
+}
+if {[llength $leaves] == 0} {
+    error "spares: no net_clk leaf"
+}
+foreach inst $spares {
+    if {![string match *sdfxtp_1 [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set distance inf
+    foreach {sinks net} $leaves {
+        foreach sink $sinks {
+            set d [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set clock $net
+            }
+        }
+    }
+    # a group far from every such leaf (in the channels between the tiles) keeps its gates alone
+    if {$distance > 60.0 * $dbu} {
+        puts "spares: [$inst getName] left out, [format %.1f [expr {$distance / double($dbu)}]] um from the nearest leaf's sink"
+        set index [lsearch -exact $spares $inst]
+        set spares [lreplace $spares $index $index]
+        set index [lsearch -exact $eco_new_cells $inst]
+        set eco_new_cells [lreplace $eco_new_cells $index $index]
+        odb::dbInst_destroy $inst
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $clock
+    if {[lsearch -exact $eco_touched_nets $clock] < 0} {
+        lappend eco_touched_nets $clock
+    }
+    puts "spares: [$inst getName] on [$clock getName], [format %.1f [expr {$distance / double($dbu)}]] um from its nearest sink"
 }
 
 # every spare and its tie net kept by later repairs and sweeps
@@ -198,5 +258,53 @@ foreach inst $spares {
             lappend eco_touched_nets $net
             $net setDoNotTouch 1
         }
+    }
+}
+
+# Slews of the patch's nets, which span the answer registers, are repaired with every start cell kept as it is;
+# the buffers that the repair adds, and new cells that it resizes or moves, go into free sites where it put them.
+set kept {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [lsearch -exact $eco_new_cells $inst] < 0} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 15
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    } elseif {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend resized $inst
+    }
+}
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+foreach inst [concat $resized $added] {
+    lassign [$inst getLocation] x y
+    free_sites_place [list $inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    if {[lsearch -exact $eco_new_cells $inst] >= 0} {
+        continue
+    }
+    lappend eco_new_cells $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $eco_touched_nets $net] < 0} {
+            lappend eco_touched_nets $net
+        }
+    }
+}
+puts "revision: [llength $added] buffers from the slew repair, [llength $resized] new cells resized or moved: [lmap inst $resized {$inst getName}]"
+foreach inst $resized {
+    if {[lsearch -exact $eco_new_cells $inst] < 0} {
+        error "revision: the slew repair resized or moved start cell [$inst getName]"
     }
 }
