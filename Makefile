@@ -48,11 +48,16 @@ ci-checks: ci-block
 	$(MAKE) --no-print-directory check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants
 	$(MAKE) --no-print-directory revision-trial
 
-# what continuous integration runs on every landing; release 1.0's layouts, the tile and the source checks
-# go side by side
+# What continuous integration runs on every landing. Release 1.0's layouts, the tile and the source checks go
+# side by side as separate make runs, since the layout flow's own make must not share a job server.
 test: ci
 ci:
-	$(MAKE) --no-print-directory -j 3 release-1.0 ci-tile bench
+	$(MAKE) --no-print-directory release-1.0 & release=$$!; \
+	$(MAKE) --no-print-directory bench & sources=$$!; \
+	tile=0; $(MAKE) --no-print-directory ci-tile || tile=$$?; \
+	wait $$release || { echo "ci: release 1.0's layouts failed"; exit 1; }; \
+	wait $$sources || { echo "ci: the source checks failed"; exit 1; }; \
+	[ $$tile -eq 0 ] || { echo "ci: the tile failed"; exit 1; }
 	$(MAKE) --no-print-directory ci-block ci-checks
 	@echo "ci: every step passed"
 
