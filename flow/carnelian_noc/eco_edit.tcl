@@ -231,7 +231,7 @@ foreach inst $spares {
         }
     }
     # a group far from every such leaf (in the channels between the tiles) keeps its gates alone
-    if {$distance > 60.0 * $dbu} {
+    if {$distance > 30.0 * $dbu} {
         puts "spares: [$inst getName] left out, [format %.1f [expr {$distance / double($dbu)}]] um from the nearest leaf's sink"
         set index [lsearch -exact $spares $inst]
         set spares [lreplace $spares $index $index]
