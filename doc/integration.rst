@@ -994,11 +994,10 @@ Both levels hold groups of spare cells for metal-only fixes, named
 ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an
 ``xor2_1``, a ``mux2_2``, a ``buf_4`` and a ``sdfxtp_1``. Every input is on
 the group's tie net ``spare_GROUP_low``, every output is open, and every spare
-and tie net is marked dont_touch. The spare flip-flop's clock, scan enable and
-scan data are tied low too, so it is outside the clock tree and the scan
-chains. A fix that uses a spare cuts its inputs from the tie net and connects
-its output, and a fix that uses the flip-flop also joins its clock to the
-nearest leaf of the tree.
+and tie net is marked dont_touch. The spare flip-flop's clock is on a leaf of
+the ``net_clk`` tree, and its scan enable and scan data are tied low, so it is
+outside the scan chains. A fix that uses a spare cuts its inputs from the tie
+net and connects its output.
 
 .. list-table::
    :header-rows: 1
@@ -1012,19 +1011,22 @@ nearest leaf of the tree.
      - 25
      - 325
      - 1.27%
-     - 131 um
+     - 118 um
    * - ``carnelian_noc``
-     - 76
-     - 988
-     - 2.09%
+     - 76 (21 with a flip-flop)
+     - 933
+     - 1.72%
      - 254 um
+
+In the block, 55 groups stand more than 30 um from the flip-flops of every
+``net_clk`` leaf driven at strength 4 or more and keep their gates alone, since
+a longer clock branch broke the clock slew limit. A fix there that needs a
+flip-flop uses one of the 21 block groups that have one, or a tile's.
 
 The pictures runs/noc_tile_spares.png and runs/carnelian_noc_spares.png mark
 the groups (red) and the revision logic (orange). The spares are outside the
 equivalence checks' concern, since no output or register depends on them, and
-the sign-off's equivalence passes with them at both levels. The sign-off's
-structure check lists the spare flip-flops' clock pins as undriven, which is
-their tied state.
+the sign-off's equivalence passes with them at both levels.
 
 Metal-only changes
 ------------------

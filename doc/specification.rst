@@ -437,10 +437,15 @@ cells: a ``conb_1`` tie cell, two ``inv_2``, two ``nand2_2``, two ``nor2_2``,
 an ``a21oi_2``, an ``o21ai_2``, an ``xor2_1``, a ``mux2_2``, a ``buf_4`` and a
 ``sdfxtp_1``. That covers an inverted or added term, a gated enable, a counter
 bit, a select, a long wire and a state bit, at a drive strength that serves a
-local net. Every input is tied to the group's ``LO`` output and every output is
-open. The flip-flop's clock is tied low as well, so it is no sink of the clock
-tree, and it stays outside the scan chains with its scan enable and scan data
-tied low. Being a scan flip-flop, it can join a chain in a later fix. Every
+local net. Every input but the flip-flop's clock is tied to the group's ``LO``
+output and every output is open. The flip-flop is clocked by ``net_clk``,
+because the sign-off holds every register to a clock. It joins a ``net_clk``
+leaf once the tree is built (in the block, release 1.0's tree), so it does not
+shape the tree: the leaf with the nearest flip-flop, and in the block only a
+leaf driven at strength 4 or more that clocks no macro. A block group more
+than 30 um from such a leaf's flip-flops keeps its gates alone, since a longer
+branch broke the clock slew limit. It stays outside the scan chains with its scan enable and scan data
+tied low, and being a scan flip-flop it can join a chain in a later fix. Every
 spare and every tie net is marked dont_touch, and the spares are named
 ``spare_GROUP_INDEX_CELL``.
 
@@ -460,21 +465,21 @@ the layout has free sites near its target.
    * - Tile
      - 4 x 5 grid; select registers, each ingress lane, configuration
        registers, in-flight counters
-     - 25
+     - 25, each with a flip-flop
      - 325
      - 1.27%
-     - 131 um
+     - 118 um
    * - Block
      - each egress FIFO and each stream buffer's control, the configuration
        port and decoder, an 8 x 8 grid where the rows have room, and more until
        every logic cell is within 250 um of a target
-     - 76
-     - 988
-     - 2.09%
+     - 76, of which 21 with a flip-flop
+     - 933
+     - 1.72%
      - 254 um
 
 Reach is the largest distance from a logic cell to the centre of its nearest
-group, and a group's cells lie within 17 um (tile) and 26 um (block) of their
+group, and a group's cells lie within 41 um (tile) and 26 um (block) of their
 centre. Both figures come from ``scripts/spares_report.py`` on the final
 layouts, and the runs/ pictures mark the groups.
 
@@ -499,11 +504,13 @@ start whose DEF or written constraints differ from the digests in
 - Block: on the routed release 1.0 block, read from its DEF with the new tile's
   views, the ECO places the revision logic and the spares into free sites,
   restores the fill around them and routes the new and changed nets. Every
-  release 1.0 cell keeps its place. The revision logic is a multiplexer in front
-  of each ``response_data`` register, selected in ``phase[1]`` by the decode of
-  ``0x10FE``, and 16 tie cells with one ``or2``/``and2b`` each for the answer
-  (``READ_ONLY`` on a write, the revision on a read). The sign-off's
-  equivalence check proves the result equal to the synthesized 1.1 RTL.
+  release 1.0 cell keeps its place. In ``phase[1]`` with ``0x10FE`` decoded, each
+  ``response_data`` register takes the answer in place of its old input:
+  ``READ_ONLY`` on a write, the revision on a read, from 16 tie cells with one
+  ``or2`` or ``and2b`` each. The old input passes one ``a21o``. A slew repair with every release 1.0
+  cell kept as it is buffers the patch's long nets, and its buffers go into
+  free sites too. The sign-off's equivalence check proves the result equal to
+  the synthesized 1.1 RTL.
 
 RTL freeze
 ----------

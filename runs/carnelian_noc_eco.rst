@@ -17,15 +17,26 @@ The synthesized 1.1 block differs from release 1.0 in the answer register's
 input alone, so the patch is written by hand and proved by the sign-off's
 equivalence check against the synthesized 1.1 RTL:
 
-- a decode of ``access_address == 0x10FE`` (two ``nor4``, three ``and4``) and
-  its select with ``phase[1]`` (``and2_4``), a ``buf_2`` on ``access_write``;
+- a decode of ``access_address == 0x10FE`` (two ``nor4``, three ``and4``),
+  its select with ``phase[1]`` and the inverse (``and2_4``, ``nand2_4``), and a
+  ``buf_2`` on ``access_write``;
 - per bit, the tie cell ``u_cfg_decoder.g_revision[b].u_tie``, an ``or2``
   (bits 0 and 2, where ``READ_ONLY`` is 1) or ``and2b`` choosing
-  ``READ_ONLY`` on a write and the revision on a read, and a ``mux2`` before
-  ``response_data[b]``, whose old input becomes the multiplexer's other input.
+  ``READ_ONLY`` on a write and the revision on a read, an ``and2`` of that
+  answer with the select, and an ``a21o`` before ``response_data[b]`` that
+  passes the old input while the select is low and the answer while it is
+  high.
 
-That is 55 cells. Each bit's cells stand beside its register, the decode
-beside the address registers.
+That is 72 cells. Each bit's cells stand beside its register, the decode
+beside the address registers. A slew repair (``repair_design``) then runs with
+every release 1.0 cell marked dont_touch, so that it changes only new cells and
+splits off the new loads of release 1.0 nets. It added 49 buffers on 47 nets
+and resized or moved 3 patch cells, which go into free sites as well.
+
+The spare flip-flops join the ``net_clk`` leaf with the nearest flip-flop,
+among leaves driven at strength 4 or more that clock no macro. The 55 groups
+that stand over 30 um from every such leaf's flip-flops keep their gates
+alone; 21 groups hold a flip-flop.
 
 Results
 -------
@@ -64,6 +75,27 @@ record Release 1.1.
 
 Runs that failed
 ----------------
+
+The spare flip-flops first had their clocks tied low. The tile's whole
+sign-off then failed its constrained check (25 register clock pins with no
+clock, in both modes), which holds every register to a clock. Given to the
+tree builder as sinks of ``net_clk``, the tile's 25 spare flip-flops at the
+groups' places reshaped the tree: global routing's repair met -0.977 ns on the
+select registers, inserted 1,103 buffers and failed with congestion
+(GRT-0232). Each spare flip-flop now joins the nearest ``net_clk`` leaf once
+the tree is built: in the tile's flow after clock tree synthesis, and in the
+block on release 1.0's tree, whose leaf nets the ECO routes again.
+
+With the patch as first placed, the block's electrical check failed: the
+decode's address inputs, the write and select nets across the answer
+registers, and leaf nets that had taken spare flip-flops from several hundred
+microns reached slews of 1.1 to 2.1 ns. A spare flip-flop on a leaf that clocks
+only an SRAM had cost that SRAM 0.11 ns of hold. The slew repair and the choice
+of leaves above came from those runs. A spare flip-flop 44.9 um from its
+leaf's nearest flip-flop then broke the sign-off's clock slew limit (187 ps at
+the typical corner against 150), hence the 30 um bound. A ``mux2_1`` in front of each answer
+register had cost 0.67 ns on the old input of ``response_data[0]`` (+0.07 ns
+left); the ``a21o`` passes it in about half that.
 
 The first run placed the whole patch at the centre of the 16 answer
 registers, which lie up to 650 um apart. ``response_data[15]`` missed setup
