@@ -206,7 +206,8 @@ that covers it with its present result.
        flip-flops counted as changes of the clock tree.
      - moderate
      - Every spare and tie net is marked dont_touch. The block's frozen check
-       excepts the spare flip-flops, whose clocks are tied low.
+       excepts the spare flip-flops, which join the nearest ``net_clk`` leaves
+       as new sinks.
      - The frozen check, and the count of spares in the final netlists
        against the plan (run record Release 1.1).
    * - R-22
