@@ -27,7 +27,7 @@ bench:
 # the tile at full size through GDS, its gate, its early constraints check and its equivalence
 ci-tile: noc_tile-gds
 	$(MAKE) --no-print-directory flow-gate-tile
-	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/placed.def -j $(THREADS) --out $(CI)/early/noc_tile
+	signoff run signoff/noc_tile.toml --early $(BUILD)/noc_tile/final/noc_tile.def -j $(THREADS) --out $(CI)/early/noc_tile
 	$(MAKE) --no-print-directory noc_tile-equivalence
 
 # the block at full size through GDS (the ECO on release 1.0's block), its gate, its early constraints check
@@ -66,7 +66,7 @@ ci:
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-tile signoff-block signoff-scripts
 signoff: signoff-tile signoff-block signoff-scripts
-signoff-tile: noc_tile-gds
+signoff-tile: noc_tile-gds release-1.0-start
 	signoff run signoff/noc_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-block: signoff-tile carnelian_noc-gds
 	signoff run signoff/carnelian_noc.toml -j $(THREADS) $(SIGNOFF_ARGS)
