@@ -76,6 +76,26 @@ crowded, routed clean (record Block ECO, release 1.1).
 Laid out anew
 -------------
 
+The runs of the new layout that failed, in order:
+
+- Spare flip-flops with their clocks tied low failed the sign-off's
+  constrained check (25 registers clocked in no mode).
+- Given to the tree builder as ``net_clk`` sinks, they reshaped the tree, and
+  global routing's repair failed with congestion (GRT-0232) after inserting
+  1,103 buffers against -0.977 ns on the select registers. They now join the
+  leaf with the nearest flip-flop once the tree is built.
+- The repair after the tree placed the cells again and pulled 58 port
+  buffers up to 400 um into the core, so 207 inputs of the tile's abstract
+  showed over 20 fF (26 in release 1.0) and the block's electrical check failed
+  on slews up to 2.1 ns at the tile pins. The port buffers now go back to their
+  pins after that repair.
+- The tile's clock check then failed on 16 clock pins at 154 ps against 150 at
+  the typical corner. A tree aimed at 0.16 ns in place of 0.175 ns passed it but
+  left the sign-off's setup at +0.056 ns (+0.233 before), too little for flat
+  timing. The tree is now built at 0.175 ns and evened out to 0.16 ns at the
+  clock pins by ``repair_clock_tree``, whose rounds are kept only where the
+  worst slack holds.
+
 Release 1.1's tile is the release 1.0 netlist laid out by the flow, with
 ``flow/noc_tile/spare_plan.tcl`` run after global placement: the groups are
 stacked at their targets, inputs tied and marked dont_touch, and detailed

@@ -95,14 +95,16 @@ proc spare_report {channel cells} {
     }
 }
 
-# each spare flip-flop's clock on the leaf net of a built tree (leaf buffers whose name fits the pattern) with the
-# nearest flip-flop; leaves that clock a macro keep their load; returns the leaf nets that gained a sink
-proc spare_clocks {spares pattern} {
+# Each spare flip-flop's clock goes on the leaf net (leaf buffers whose name fits the pattern) with the nearest
+# flip-flop, among leaves driven at strength 4 or more that clock no macro. A flip-flop farther than reach
+# (microns) from every such flip-flop is removed, since a longer branch breaks the clock slew limit, and its
+# group keeps its gates alone. Returns the leaf nets that gained a sink.
+proc spare_clocks {spares pattern reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set sinks {}
     foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} {
+        if {![string match $pattern [$inst getName]] || ![regexp {_(4|6|8|12|16)$} [[$inst getMaster] getName]]} {
             continue
         }
         set net NULL
@@ -116,11 +118,11 @@ proc spare_clocks {spares pattern} {
         }
         set points {}
         foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set points {}
+                break
+            }
             if {[$iterm isInputSignal]} {
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    set points {}
-                    break
-                }
                 lappend points [[$iterm getInst] getLocation]
             }
         }
@@ -147,6 +149,12 @@ proc spare_clocks {spares pattern} {
                     set clock $net
                 }
             }
+        }
+        if {$distance > $reach * $dbu} {
+            puts "spares: [$inst getName] left out, [format %.1f [expr {$distance / double($dbu)}]] um from the nearest leaf's flip-flop"
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            continue
         }
         set keep [$inst isDoNotTouch]
         $inst setDoNotTouch 0
