@@ -152,8 +152,19 @@ proc spare_clocks {spares pattern reach} {
         }
         if {$distance > $reach * $dbu} {
             puts "spares: [$inst getName] left out, [format %.1f [expr {$distance / double($dbu)}]] um from the nearest leaf's flip-flop"
+            set held {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend held $net
+                }
+            }
             $inst setDoNotTouch 0
             odb::dbInst_destroy $inst
+            foreach net $held {
+                $net setDoNotTouch 1
+            }
             continue
         }
         set keep [$inst isDoNotTouch]
