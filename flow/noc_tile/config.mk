@@ -39,9 +39,10 @@ export PRE_CTS_TCL = flow/noc_tile/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Inverters alone and clusters of 24 keep the insertion near the tile's 1.5 ns, which the
 # gated branches set. A slew aim of 0.175 ns at the slow corner keeps the routed tree
-# under 150 ps at the typical one, where 0.22 ns gave 170 ps. An aim of 0.16 ns, tried
-# against the long leaf that tree.tcl buffers, cost 0.2 ns of setup.
-export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 24 -max_slew 0.175 \
+# under 150 ps at the typical one, where 0.22 ns gave 170 ps. With the spares in, 0.175 ns
+# left a leaf of lane 0's gated branch at 154 to 156 ps, so the aim is 0.16 ns, at a cost of
+# about 0.2 ns of setup (run record Tile spares by ECO).
+export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 24 -max_slew 0.16 \
     -buf_list {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 \
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 export NOC_TILE_SDC = $(SDC_FILE)

@@ -8,10 +8,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 spare_clocks $spare_flops clkbuf_leaf_*_net_clk 30.0
 
-# Lane 0's gated leaf spread its flip-flops so far that 7 to 16 clock pins reached 156 ps at the typical corner
-# under a clkinv_16, so long clock nets get a buffer.
-repair_clock_nets -max_wire_length 150
-
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(NOC_TILE_SDC)
