@@ -89,12 +89,28 @@ The runs of the new layout that failed, in order:
   showed over 20 fF (26 in release 1.0) and the block's electrical check failed
   on slews up to 2.1 ns at the tile pins. The port buffers now go back to their
   pins after that repair.
-- The tile's clock check then failed on 16 clock pins at 154 ps against 150 at
-  the typical corner. A tree aimed at 0.16 ns in place of 0.175 ns passed it but
-  left the sign-off's setup at +0.056 ns (+0.233 before), too little for flat
-  timing. The tree is now built at 0.175 ns and evened out to 0.16 ns at the
-  clock pins by ``repair_clock_tree``, whose rounds are kept only where the
-  worst slack holds.
+- The tile's clock check then failed on 16 clock pins of lane 0's gated
+  leaf, a ``clkinv_16``, at 154 ps against 150 at the typical corner (sign-off
+  setup +0.233 ns). Three changes were tried against it, each a whole layout:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tree setting
+       - Clock check
+       - Sign-off setup (ns)
+     * - aim 0.16 ns in place of 0.175 ns
+       - passed
+       - +0.056
+     * - aim 0.175 ns, clusters held to 60 um
+       - failed, a spare flip-flop 45 um from its leaf at 191 ps
+       - +0.010
+     * - aim 0.175 ns, ``repair_clock_nets`` over 150 um after the tree
+       - stopped before it reported; 80 buffers on 36 clock nets
+       - -0.639
+
+  The tree is aimed at 0.16 ns, and spare flip-flops farther than 30 um from a
+  strong leaf's flip-flops are left out, as in the block.
 
 Release 1.1's tile is the release 1.0 netlist laid out by the flow, with
 ``flow/noc_tile/spare_plan.tcl`` run after global placement: the groups are
