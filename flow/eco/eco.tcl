@@ -12,6 +12,17 @@ if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
     }
 }
 read_def $::env(ECO_START)
+
+# supplies of every cell, the new ones too; a DEF carries no global connection rules
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
 read_sdc $::env(ECO_SDC)
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)

@@ -9,6 +9,17 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 read_def $::env(TRIAL_START)
+
+# supplies of every cell, the new ones too; a DEF carries no global connection rules
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
 read_sdc $::env(TRIAL_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]

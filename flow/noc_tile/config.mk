@@ -18,6 +18,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # at the slow corner. Wire values fitted to the sign-off did not close that gap (run record Wire RC against
 # the sign-off extraction).
 export SETUP_SLACK_MARGIN = 0.2
+# The sign-off's extraction read 17 pins at up to 1.61 ns against the 1.5 ns limit and one
+# output 8% over its capacitance limit where the flow had repaired to the limit itself, so
+# slews and loads are repaired with 10% to spare.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/noc_tile/size.tcl
