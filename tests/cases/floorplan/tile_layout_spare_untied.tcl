@@ -4,6 +4,9 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set data [[$block findInst spare_g00_11_sdfxtp_1] findITerm D]
+set spare [$block findInst spare_g00_11_sdfxtp_1]
+$spare setDoNotTouch 0
+set data [$spare findITerm D]
+[$data getNet] setDoNotTouch 0
 $data disconnect
 $data connect $logic
