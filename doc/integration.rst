@@ -1008,20 +1008,20 @@ net and connects its output.
      - Share of cell area
      - Farthest logic cell from a group
    * - ``noc_tile`` (each copy)
-     - 25
-     - 325
-     - 1.27%
-     - 118 um
+     - 25 (19 with a flip-flop)
+     - 319
+     - 1.20%
+     - 133 um
    * - ``carnelian_noc``
      - 76 (21 with a flip-flop)
      - 933
      - 1.72%
      - 254 um
 
-In the block, 55 groups stand more than 30 um from the flip-flops of every
-``net_clk`` leaf driven at strength 4 or more and keep their gates alone, since
-a longer clock branch broke the clock slew limit. A fix there that needs a
-flip-flop uses one of the 21 block groups that have one, or a tile's.
+In the block 55 groups, and in the tile 6, stand more than 30 um from the
+flip-flops of every ``net_clk`` leaf driven at strength 4 or more and keep
+their gates alone, since a longer clock branch broke the clock slew limit. A
+fix there that needs a flip-flop uses a group that has one.
 
 The pictures runs/noc_tile_spares.png and runs/carnelian_noc_spares.png mark
 the groups (red) and the revision logic (orange). The spares are outside the

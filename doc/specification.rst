@@ -442,8 +442,8 @@ output and every output is open. The flip-flop is clocked by ``net_clk``,
 because the sign-off holds every register to a clock. It joins a ``net_clk``
 leaf once the tree is built (in the block, release 1.0's tree), so it does not
 shape the tree: the leaf with the nearest flip-flop, and in the block only a
-leaf driven at strength 4 or more that clocks no macro. A block group more
-than 30 um from such a leaf's flip-flops keeps its gates alone, since a longer
+leaf driven at strength 4 or more that clocks no macro. A group more than
+30 um from such a leaf's flip-flops keeps its gates alone, since a longer
 branch broke the clock slew limit. It stays outside the scan chains with its scan enable and scan data
 tied low, and being a scan flip-flop it can join a chain in a later fix. Every
 spare and every tie net is marked dont_touch, and the spares are named
@@ -465,10 +465,10 @@ the layout has free sites near its target.
    * - Tile
      - 4 x 5 grid; select registers, each ingress lane, configuration
        registers, in-flight counters
-     - 25, each with a flip-flop
-     - 325
-     - 1.27%
-     - 118 um
+     - 25, of which 19 with a flip-flop
+     - 319
+     - 1.20%
+     - 133 um
    * - Block
      - each egress FIFO and each stream buffer's control, the configuration
        port and decoder, an 8 x 8 grid where the rows have room, and more until
@@ -479,7 +479,7 @@ the layout has free sites near its target.
      - 254 um
 
 Reach is the largest distance from a logic cell to the centre of its nearest
-group, and a group's cells lie within 41 um (tile) and 26 um (block) of their
+group, and a group's cells lie within 64 um (tile) and 26 um (block) of their
 centre. Both figures come from ``scripts/spares_report.py`` on the final
 layouts, and the runs/ pictures mark the groups.
 

@@ -111,11 +111,17 @@ The runs of the new layout that failed, in order:
 
   The tree is aimed at 0.16 ns, and spare flip-flops farther than 30 um from a
   strong leaf's flip-flops are left out, as in the block.
+- That layout, in a clean release run, failed the sign-off's electrical check
+  on 17 pins at up to 1.61 ns against 1.5 and one output 8% over its load
+  limit, and CI's flow gate on -0.035 ns of setup on the flow's extraction.
+  Slews and loads are now repaired with 10% to spare (SLEW_MARGIN and
+  CAP_MARGIN). The whole sign-off of that layout in the working build folder
+  passed, with setup +0.249 and hold +0.135 ns.
 
 Release 1.1's tile is the release 1.0 netlist laid out by the flow, with
 ``flow/noc_tile/spare_plan.tcl`` run after global placement: the groups are
 stacked at their targets, inputs tied and marked dont_touch, and detailed
 placement spreads them. The route closed with no violation. The sign-off's
 frozen check against release 1.0 passes on ports, pins, pin order and
-outline; its figures (cells added 1,052, removed 1,450, resized 2,637, moved
-21,861, nets rerouted 24,481) show a new layout, as expected.
+outline; its figures (cells added 1,386, removed 1,575, resized 2,722, moved
+21,739, nets rerouted 24,772) show a new layout, as expected.
