@@ -104,6 +104,57 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 global_connect
 
+# A start net into a macro whose new view gives its pin less gate area can break an antenna rule that it met
+# before, so each net that breaks one gets a diode in free sites beside the pin, and is routed again.
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
+set channel [open $::env(REPORTS_DIR)/eco_antennas.rpt]
+set report [read $channel]
+close $channel
+set breaking [dict create]
+foreach section [lrange [split [string map [list "Net: " "\x01"] $report] "\x01"] 1 end] {
+    set net_name [lindex [split $section "\n"] 0]
+    if {![regexp {VIOLATED} $section] || ![regexp {Pin:\s+(\S+)} $section -> pin_name]} {
+        continue
+    }
+    dict set breaking [string trim $net_name] $pin_name
+}
+set diodes 0
+dict for {net_name pin_name} $breaking {
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+        error "eco: cannot find $net_name or $pin_name of the antenna report"
+    }
+    set box [$iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] eco_diode_$diodes]
+    free_sites_place [list $diode] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set diode_box [$diode getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        set fill_box [$inst getBBox]
+        if {[$fill_box yMin] == [$diode_box yMin] && [$fill_box xMin] < [$diode_box xMax] && [$fill_box xMax] > [$diode_box xMin]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    [$diode findITerm DIODE] connect $net
+    lappend eco_new_cells $diode
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: diode eco_diode_$diodes on $net_name beside $pin_name"
+    incr diodes
+}
+if {$diodes} {
+    filler_placement -prefix ECO_REFILL_ $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    global_connect
+}
+
 # violations left, as the router's report lists them
 set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -125,6 +176,7 @@ puts $report "cells_under_met1 $::free_sites_under_wire"
 puts $report "fill_given_way [llength $given_way]"
 puts $report "fill_restored $restored"
 puts $report "fill_added $added"
+puts $report "antenna_diodes $diodes"
 puts $report "router_violations $violations"
 if {[info exists ::spare_groups]} {
     spare_report $report $eco_new_cells
