@@ -11,19 +11,21 @@ the clock and reset distribution. It is timed for 110 MHz at the slow corner
 Carnelian-NOC interface, and its floorplan, clocking and budgets are derived
 in the Carnelian-NOC specification.
 
-This document describes release 1.0. Every figure here comes from the release
-run (make signoff at a7b29ef from a clean checkout, and make signoff-release at
-7a2a80e), unless another run is named. ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` built both levels to GDS from an empty build folder and
-gave SIGNOFF PASS for ``noc_tile`` and ``carnelian_noc``. Flat timing, the
-clock check, the floorplan check, the scan shift simulation, the reset checks,
-the hand-off views, the hand-off constraint and abstract checks and the
-hand-off timing all passed after it. Its figures were committed at 7a2a80e, and
-``make signoff-release`` then judged the same layouts with the release bars and
-gave SIGNOFF PASS at both levels, its record check included.
+This document describes release 1.1, which adds the ``REVISION`` register and
+spare cells to release 1.0 (Revision register, Spare cells, Metal-only
+changes). The block of release 1.1 is release 1.0's routed block with those
+additions laid in by an ECO, and the tile was laid out anew from the same
+netlist with its spares; the pins, pin order, outline and supplies of both
+levels are those of release 1.0. The release 1.1 run was ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of 3037cb8 and 411705f
+(record Release 1.1). Figures in the sections on the revision, the spares and
+the metal-only trial come from release 1.1. Figures elsewhere in this document
+come from the release 1.0 run (make signoff at a7b29ef from a clean checkout,
+and make signoff-release at 7a2a80e) unless another run is named; release
+1.1's sign-off figures that replace them are in the record Release 1.1.
 
-The tile's layout is that of commit e0ed795, from the same netlist. The block
-was laid out again. Its flow now estimates wires with values fitted to the
+In release 1.0 the tile's layout was that of commit e0ed795, from the same
+netlist, and the block was laid out again. Its flow now estimates wires with values fitted to the
 sign-off's extraction and repairs slews with 15% and setup with 0.1 ns to
 spare, in place of 40% and 0.3 ns, and the tile keeps its own settings (run
 record Wire RC against the sign-off extraction). Figures that rest on the

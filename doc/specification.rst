@@ -509,8 +509,9 @@ start whose DEF or written constraints differ from the digests in
   ``READ_ONLY`` on a write, the revision on a read, from 16 tie cells with one
   ``or2`` or ``and2b`` each. The old input passes one ``a21o``. A slew repair with every release 1.0
   cell kept as it is buffers the patch's long nets, and its buffers go into
-  free sites too. The sign-off's equivalence check proves the result equal to
-  the synthesized 1.1 RTL.
+  free sites too, as do diodes on the release 1.0 nets that the new tile's
+  abstract puts over an antenna limit. The sign-off's equivalence check proves
+  the result equal to the synthesized 1.1 RTL.
 
 RTL freeze
 ----------

@@ -97,6 +97,14 @@ the typical corner against 150), hence the 30 um bound. A ``mux2_1`` in front of
 register had cost 0.67 ns on the old input of ``response_data[0]`` (+0.07 ns
 left); the ``a21o`` passes it in about half that.
 
+The release run's block then failed the sign-off's antenna check on 7
+release 1.0 nets into tile pins, on met2, with ratios up to 551 against 400.
+The new tile's abstract gives those inputs less gate area than release 1.0's,
+because their port buffers came out smaller. After routing, the ECO now checks
+antennas and puts a diode beside each breaking pin in free sites, moving fill
+aside, and routes those nets again: 19 nets by the router's own check, after
+which the sign-off's antenna check passes.
+
 The first run placed the whole patch at the centre of the 16 answer
 registers, which lie up to 650 um apart. ``response_data[15]`` missed setup
 by 2.18 ns: its old driver, an ``o2bb2ai_1``, drove 0.06 pF to the far
