@@ -251,3 +251,47 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Release 1.0
+   * - noc_tile ECO trial, spares into the routed release 1.0 tile, attempt 4
+     - 2f79ae0
+     - tile
+     - ECO detailed route, 54 violations left
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 54
+     - 0.3257
+     - Tile spares by ECO
+   * - noc_tile, release 1.1, laid out anew with spares
+     - 3037cb8
+     - tile
+     - sign-off, passed
+     - +0.024
+     - 0.000
+     - +0.124
+     - not read
+     - 0
+     - 0.3257
+     - Release 1.1
+   * - carnelian_noc, release 1.1, ECO on release 1.0
+     - 411705f
+     - block
+     - sign-off, passed; clock check failed
+     - +0.286
+     - 0.000
+     - +0.057
+     - not read
+     - 0
+     - 6.394
+     - Block ECO, release 1.1
+   * - carnelian_noc, metal-only trial to revision 1.2
+     - 3037cb8
+     - block
+     - frozen and equivalence checks, passed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0
+     - 6.394
+     - Metal-only revision trial

@@ -30,8 +30,9 @@ equivalence check against the synthesized 1.1 RTL:
 That is 72 cells. Each bit's cells stand beside its register, the decode
 beside the address registers. A slew repair (``repair_design``) then runs with
 every release 1.0 cell marked dont_touch, so that it changes only new cells and
-splits off the new loads of release 1.0 nets. It added 49 buffers on 47 nets
-and resized or moved 3 patch cells, which go into free sites as well.
+splits off the new loads of release 1.0 nets. In the release run it added 130
+buffers (49 in an earlier run on the same start) and resized or moved 3 patch
+cells, which go into free sites as well.
 
 The spare flip-flops join the ``net_clk`` leaf with the nearest flip-flop,
 among leaves driven at strength 4 or more that clock no macro. The 55 groups
@@ -49,22 +50,23 @@ Results
      - Release 1.1 (ECO)
    * - Cells added (sign-off frozen check)
      -
-     - 1,043 (55 revision, 988 spare)
+     - 1,135 (sign-off); the ECO's own count 1,154: 72 revision, 130 slew
+       repair buffers, 933 spare, 19 diodes
    * - Cells removed, resized, moved
      -
      - 0, 0, 0
    * - Nets rerouted (sign-off frozen check)
      -
-     - 165 touched by the ECO; see Release 1.1 for the sign-off's count
+     - 568 (435 touched by the ECO)
    * - Fill cells given way, restored in place, added
      -
-     - 1,335, 286,854, 844
+     - 1,396, 286,793, 1,207
    * - Router violations
      - 0
      - 0
    * - Setup, slow, flow's extraction (ns)
      - +0.286
-     - +0.199
+     - +0.286
    * - Hold, fast, flow's extraction (ns)
      - +0.056
      - +0.057

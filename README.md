@@ -11,67 +11,101 @@ one word per cycle under credit flow control.
 
 ![Block layout, routed](runs/carnelian_noc_final.png)
 
-This is release 1.0. The RTL is frozen, with the block outline fixed at
-2,648.68 x 2,414.00 um. `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of a7b29ef, with an empty build folder, built both levels to GDS and
-gave SIGNOFF PASS for `noc_tile` and `carnelian_noc`, and every script after it
-passed: flat timing across the block and its four tiles in both modes at both
-corners, the clock check, the floorplan check, the scan shift simulation, the
-reset checks, the hand-off views with their constraint and abstract checks, and
-the hand-off timing against flat timing. Its figures are in runs/signoff.csv
-(commit 7a2a80e, which changes nothing that the build reads), and `make
-signoff-release` on the same layouts at 7a2a80e passed the release bars at both
-levels with nothing open. The figures below come from that run, the release run
-(record Release 1.0), unless a row names another. The integration notes are in
-[doc/integration.rst](doc/integration.rst), and the tools and the step each runs
-in [tools/README.rst](tools/README.rst).
+This is release 1.1. It adds a `REVISION` register (`0x10FE`, reading 1.1)
+and spare cells to release 1.0, because a review of release 1.0 for chip
+integration found that software and production test could not tell one
+revision of the block from the next and that neither level had spare cells for
+metal-only fixes. Each bit of `REVISION` comes from a tie cell of its own, so a
+later revision can be set by metal alone. The block is an ECO on the routed,
+signed-off release 1.0 block: the revision logic and 76 spare groups were laid
+into free sites, and every release 1.0 cell, pin and clock tree element kept
+its place. The tile was laid out anew with 25 spare groups, because four ECO
+attempts on the routed release 1.0 tile left 54 to 83 router violations
+(record Tile spares by ECO); it keeps release 1.0's ports, pins, pin order and
+outline. A metal-only trial set the revision to 1.2 by moving two tie
+connections (record Metal-only revision trial).
+
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 3037cb8
+gave SIGNOFF PASS for `noc_tile` (29 passed, its frozen check against release
+1.0 included). The block's sign-off in that run failed its antenna check on 7
+release 1.0 nets into tile pins, so the ECO now adds diodes there (411705f),
+and the block was built again in the same clone and folder at 411705f and
+signed off with `--record`: SIGNOFF PASS for `carnelian_noc` (31 passed, its frozen check included). After it, flat timing across the block and its four tiles passed in both modes at both corners, and the floorplan check, the scan shift simulation, the reset checks, the revision tie check and the spare report passed, but the clock check failed: the skew of `net_clk` across both levels is 1.074 ns, over the 0.8 ns that the requirements allow, because the tile's new clock tree is not balanced between its gated and free branches. The hand-off views, their constraint, abstract and LEF checks and the hand-off timing passed; of the hand-off self-tests one (`timing_tile_fast_parasitics`) no longer fails on its bad input with the new tile, so that self-test fails. Its figures are in
+runs/signoff.csv, and the figures below come from that run (record Release
+1.1) unless a row names another. Release 1.1 is therefore not released: the clock skew is open, and `make signoff-release` was not run on these layouts.
+
+The integration notes are in [doc/integration.rst](doc/integration.rst), and
+the tools and the step each runs in [tools/README.rst](tools/README.rst).
+
+![Spare groups (red) and revision logic (orange) in the block](runs/carnelian_noc_spares.png)
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Lanes per link | 3 to 7, planned 6 | 5: at 6 the full 26 x 26 crossbar routes on met1 to met4 only up to 42% starting utilization (58% required), and the tile at 42% makes the block 7.46 mm2, over 7 mm2; tried flat at 58%, one-bit slices, four-bit slices and a four-bit ring | 763cf28, records Router tile routing at six lanes and Router tile, crossbar in bit slices |
-| Cells | about 109,000 at 6 lanes (estimate) | planned and synthesized at 5 lanes: 89,570 instances, 89,558 cells (4 x 18,184 in the tiles, 16,822 at the block level) and 12 macros | a7b29ef, release run (size) |
-| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | a7b29ef, release run (bench) |
-| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | a7b29ef, release run (bench) |
-| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.345 ns (ss), hold +0.144 ns (ff), SIGNOFF PASS | a7b29ef, release run |
-| Block clock, 110 MHz | setup and hold >= 0 | setup +0.300 ns (ss), hold +0.053 ns (ff), SIGNOFF PASS (paths through the SRAMs are estimates) | a7b29ef, release run |
-| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.117 ns (func, slow), hold +0.054 ns (func, fast) | a7b29ef, release run (`make flat-timing`) |
-| Hand-off timing | equal to flat timing within the stated tolerance | register paths equal to the picosecond, port paths within 0.102 ns (allowed 0.50 ns at slow) | a7b29ef, release run (`make handoff-timing`) |
-| Starting utilization | 58% per partition | tile 57.9% with its 4,147 taps | a7b29ef, release run (floorplan check) |
-| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097; tile 500.94 x 650.08 um | a7b29ef, release run (goals) |
-| Channels | at most 40 um | 20.24 and 20.40 um | a7b29ef, release run (flow outline; floorplan check holds them to 40 um) |
-| Insertion delay | at most 6.0 ns | net_clk 3.08 to 3.73 ns across both levels (slow, with late derate) | a7b29ef, release run (`make clock-check`) |
-| Skew across both levels | at most 0.8 ns | net_clk 0.472 ns; within a tile 0.142 ns | a7b29ef, release run (`make clock-check`) |
-| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.081% (VDD), 0.052% (VSS), fed over its met4 strap pins; block 1.449% (VDD), 1.363% (VSS), fed at both ends of its 40 met5 straps per rail, where the chip joins them; 1.53% in all | a7b29ef, release run |
-| Power | none set | block 306.2 mW on the workload at tt, 25 C: four tiles at 32.5 mW each, eight SRAMs at 12.1 mW each (Liberty and 6 mW), 79.6 mW of block logic and clock (estimate) | a7b29ef, release run |
-| Detailed routing | no violation | tile 0, block 0 | a7b29ef, release run |
-| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels | a7b29ef, release run |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | a7b29ef, release run |
-| Testbench time | under 40 s | 15.5 s (block), 14.5 s (tile) for 12 runs | a7b29ef, release run (bench) |
-
+| Cells | about 109,000 at 6 lanes (estimate) | synthesized at 5 lanes: 18,184 per tile and 16,729 at the block level (release 1.0: 89,558 in all); placed with spares and repair buffers: 23,379 per tile, 36,762 at the block level | 3037cb8 (tile) and 411705f (block), release run (size, placement) |
+| Revision | readable, metal-programmable | `REVISION` reads 0x0101; each bit on its own tie cell in the final netlist (check passes, fails on a folded synthesis); 13 of 13 revision mutants caught; revision 1.2 set by moving 2 tie connections, base layers unchanged, equal to the 1.2 RTL | 411705f, CI run and release run (check-revision-ties, revision-mutants, revision-trial) |
+| Spare cells | groups near the logic at both levels | tile: 25 groups, 319 cells, 1.20% of cell area, every logic cell within 133 um of a group; block: 76 groups, 933 cells, 1.72%, within 254 um; 19 and 21 groups with a flip-flop | 3037cb8 (tile) and 411705f (block), release run (spares-report) |
+| ECO on release 1.0 | release 1.0 cells, pins and tree kept | block: frozen check passes (placement, clock tree, pins, pin order, outline, ports); cells added 1,135, removed, resized and moved 0, nets rerouted 568; tile laid out anew, ports, pins, pin order and outline kept | 3037cb8 (tile) and 411705f (block), release run (frozen) |
+| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | 3037cb8, release run (bench) |
+| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | 3037cb8, release run (bench) |
+| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.249 ns (ss), hold +0.135 ns (ff), SIGNOFF PASS | 3037cb8, release run |
+| Block clock, 110 MHz | setup and hold >= 0 | setup +0.062 ns (ss; worst path from `cluster_sw_in_data[47]` into `u_tile_sw`, through the tile's abstract, so an estimate), hold +0.053 ns (ff), SIGNOFF PASS | 3037cb8 (tile) and 411705f (block), release run |
+| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.012 ns (func, slow), hold +0.054 ns (func, fast); the tile alone +0.038 and +0.142 ns | 3037cb8 (tile) and 411705f (block), release run (`make flat-timing`) |
+| Hand-off timing | equal to flat timing within the stated tolerance | PASS at both levels in both modes at both corners; one of its two self-tests no longer fails on its bad input | 3037cb8 (tile) and 411705f (block), release run (`make handoff-timing`, `make handoff-selftest`) |
+| Starting utilization, channels | 58% per partition; channels at most 40 um | floorplan check passes on the tile's floorplan and both final layouts (release 1.0: tile 57.9%, channels 20.24 and 20.40 um; the floorplan and the block's channels are unchanged) | 3037cb8 (tile) and 411705f (block), release run (`make check-floorplan`) |
+| Insertion delay and skew | at most 6.0 ns; skew at most 0.8 ns | FAIL: net_clk skew across both levels 1.074 ns against 0.8, and 0.790 ns within each tile against the project's 0.3 (release 1.0: 0.472 and 0.142); the tile's tree, aimed at 0.16 ns, reaches its gated branches about 0.74 ns after the others | 3037cb8 (tile) and 411705f (block), release run (`make clock-check`) |
+| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097; tile 500.94 x 650.08 um (unchanged) | 3037cb8 (tile) and 411705f (block), release run (goals, frozen) |
+| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.069%; block 1.456% (VDD), fed at both ends of its met5 straps | 3037cb8 (tile) and 411705f (block), release run |
+| Power | none set | tile 32.6 mW; block 306.8 mW on the workload at tt (estimate) | 3037cb8 (tile) and 411705f (block), release run |
+| Detailed routing | no violation | tile 0, block 0 | 3037cb8 (tile) and 411705f (block), release run |
+| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels | 3037cb8 (tile) and 411705f (block), release run |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 3037cb8 (tile) and 411705f (block), release run |
+| Testbench time | under 40 s | 12.3 s (block), 11.8 s (tile) for 12 runs | 3037cb8 (tile) and 411705f (block), release run (bench) |
 Figures that rest on the tile's abstract or the SRAM's typical-only timing view
 are estimates, and so are power and IR drop, which count each SRAM at its
 Liberty power and 6 mW more. The flat timing and clock figures come from the
 project's own scripts on the kit's maximum- and minimum-RC extraction of both
 levels.
 
+## Releases
+
+| Release | Commit | Build and sign-off |
+|---|---|---|
+| 1.1 | this checkout | `make signoff` builds release 1.0's layouts in `build/release_1_0`, checks their digests, lays the tile out anew, runs the block's ECO on release 1.0's routed block, and signs off both levels; `make signoff-release` applies the release bars |
+| 1.0 | a7b29ef | `make release-1.0` builds its layouts from that commit with its own make in `build/release_1_0`, and `make release-1.0-signoff` runs its `make signoff` there; a checkout of a7b29ef builds and signs off the same on its own |
+
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the protocol
-models (`make model`), the RTL and the testbench, both levels' constraints by
-mode, both levels from RTL to GDS with their equivalence proofs, both levels'
-whole sign-off and release bars, scan chains at both levels (shift simulation
-through every chain), the four-state reset check, the floorplan check, the flow
-gate, flat timing and the clock check across both levels, the hand-off views
-with their checks, and the integration notes. Nothing is on the pending list.
-The repair margins have their measured basis in the record Wire RC against the
-sign-off extraction: the block estimates wires with values fitted to the
-sign-off's extraction and repairs with 15% of slew and 0.1 ns of setup to
-spare, and the tile keeps 0.2 ns, which covers flat timing's extraction.
+Closed in release 1.1: the `REVISION` register with a tie cell per bit, its
+testbench checks and its mutants (13 of 13 caught), the tie-cell check on the
+final netlist with its self-tests and a failing folded synthesis, spare cells
+at both levels with their report and pictures, release 1.0 rebuilt from its
+commit with its digests checked (and the check seen to refuse a changed start),
+the block's ECO on release 1.0's routed block with the sign-off's frozen check,
+the tile laid out anew with its record of ECO attempts, and the metal-only
+trial to revision 1.2. Everything closed in release 1.0 stays closed: the
+specification, interface and design review, the protocol models, both levels'
+constraints by mode, scan, the four-state reset check, the floorplan check, the
+flow gate, flat timing and the clock check, the hand-off views with their
+checks. Nothing is on the pending list.
 
 Open or not done, with the reason:
 
+- The clock check fails: `net_clk` skew across both levels is 1.074 ns against the requirements' 0.8 ns, and 0.790 ns within each tile against the project's 0.3 ns. The tile's tree was aimed at a slew of 0.16 ns to pass the sign-off's clock slew limit with the spares in, and that tree reaches the crossbar's gated branches about 0.74 ns after its free branches (record Tile spares by ECO). The sign-off's own clock checks and flat timing pass. Release 1.1 is not released until this is closed.
+- `make signoff-release` was not run for release 1.1.
+- The hand-off timing self-test `timing_tile_fast_parasitics` (the tile timed
+  with its fast parasitics in place of the slow ones) exits 0 on the release
+  1.1 tile, so that check no longer shows it can fail on that input.
+- Setup margins are small: the block's sign-off +0.062 ns (through the tile's abstract) and flat timing +0.012 ns, against +0.300 and +0.117 ns in release 1.0.
+- The tile was laid out anew, not changed by ECO: four ECO attempts on the
+  routed release 1.0 tile left 54 to 83 router violations, because its met1
+  covers nearly all free sites (record Tile spares by ECO). Its frozen check
+  keeps ports, pins, pin order and outline only.
+- 55 of the block's 76 spare groups and 6 of the tile's 25 hold no
+  flip-flop, because a spare flip-flop more than 30 um from a strong `net_clk`
+  leaf's flip-flops broke the clock slew limit.
 - The static IR drop feeds the block's grid at both ends of its met5 straps,
   where the chip's straps join them. The chip's own grid and its pads or bumps
   are not known here, so their drop is not included.
@@ -84,7 +118,8 @@ Open or not done, with the reason:
   so that check had nothing to run in the release.
 - Not run: DRC and LVS of the merged hand-off GDS as one layout beyond the
   sign-off's own, metal density, dynamic IR drop, current density and
-  crosstalk (integration notes, Not measured).
+  crosstalk (integration notes, Not measured). The metal-only trial ran only
+  the sign-off's frozen and equivalence checks.
 
 ## Use
 
@@ -94,9 +129,13 @@ Verilator and the tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of continuous integration: both levels' flows through GDS, their gates, early constraint checks and equivalence proofs, the floorplan, reset, flow-gate, equivalence and scan shift checks with their self-tests, and lock, design, testbench, coverage and mutants at both levels |
-| `make noc_tile-gds`, `make carnelian_noc-gds` | the layout of each level |
-| `make signoff` | each level built to GDS and given the whole sign-off, tile first, then flat timing, the clock check, the floorplan check, the scan shift simulation, the reset checks and the hand-off views with their checks (`SIGNOFF_ARGS=--record` writes its figures to runs/signoff.csv) |
+| `make test` | the test command of continuous integration: release 1.0's layouts, the tile's flow and the block's ECO through GDS, their gates, early constraint checks and equivalence proofs, the floorplan, reset, flow-gate, equivalence, scan shift, start digest, spare and revision tie checks with their self-tests, the revision mutants, the metal-only trial, and lock, design, testbench, coverage and mutants at both levels |
+| `make noc_tile-gds`, `make carnelian_noc-gds` | the layout of each level; the block's is the ECO on release 1.0 (`CARNELIAN_LAYOUT=flow` lays it out anew) |
+| `make release-1.0`, `make release-1.0-signoff` | release 1.0 built, or signed off, from its commit in `build/release_1_0` |
+| `make noc_tile-eco-trial` | the ECO of the tile's spares on release 1.0's routed tile, kept with its record |
+| `make revision-trial` | revision 1.2 set on the 1.1 block by metal alone, judged by the sign-off's frozen and equivalence checks |
+| `make spares-report`, `make check-revision-ties`, `make revision-mutants` | the spare groups against their plan with pictures, every revision bit's own tie cell, and the bench against mutants of the revision |
+| `make signoff` | each level built to GDS and given the whole sign-off with its frozen check against release 1.0, tile first, then flat timing, the clock check, the floorplan check, the scan shift simulation, the reset checks, the revision tie check, the spare report and the hand-off views with their checks (`SIGNOFF_ARGS=--record` writes its figures to runs/signoff.csv) |
 | `make signoff-release` | the release bars at both levels on the layouts that `make signoff` built, against the recorded figures |
 | `make flat-timing clock-check` | flat timing and clock insertion and skew across both levels |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and each edge's pin order (doc/pin_order), with the constraints loaded alone and the abstracts checked against the pin order |
