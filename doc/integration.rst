@@ -997,7 +997,8 @@ Both levels hold groups of spare cells for metal-only fixes, named
 ``xor2_1``, a ``mux2_2``, a ``buf_4`` and a ``sdfxtp_1``. Every input is on
 the group's tie net ``spare_GROUP_low``, every output is open, and every spare
 and tie net is marked dont_touch. The spare flip-flop's clock is on a leaf of
-the ``net_clk`` tree, and its scan enable and scan data are tied low, so it is
+the ``net_clk`` tree that clocks registers only (no clock gate and no macro),
+so that it is clocked with the registers, and its scan enable and scan data are tied low, so it is
 outside the scan chains. A fix that uses a spare cuts its inputs from the tie
 net and connects its output.
 

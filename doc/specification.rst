@@ -441,8 +441,10 @@ local net. Every input but the flip-flop's clock is tied to the group's ``LO``
 output and every output is open. The flip-flop is clocked by ``net_clk``,
 because the sign-off holds every register to a clock. It joins a ``net_clk``
 leaf once the tree is built (in the block, release 1.0's tree), so it does not
-shape the tree: the leaf with the nearest flip-flop, and in the block only a
-leaf driven at strength 4 or more that clocks no macro. A group more than
+shape the tree: the leaf with the nearest flip-flop, among leaves driven at
+strength 4 or more that clock no macro and no clock gate. The tree reaches a
+clock gate about 0.5 ns before the registers, so a flip-flop on a gate's leaf
+would set the clock skew. A group more than
 30 um from such a leaf's flip-flops keeps its gates alone, since a longer
 branch broke the clock slew limit. It stays outside the scan chains with its scan enable and scan data
 tied low, and being a scan flip-flop it can join a chain in a later fix. Every

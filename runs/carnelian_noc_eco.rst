@@ -35,7 +35,8 @@ buffers (49 in an earlier run on the same start) and resized or moved 3 patch
 cells, which go into free sites as well.
 
 The spare flip-flops join the ``net_clk`` leaf with the nearest flip-flop,
-among leaves driven at strength 4 or more that clock no macro. The 55 groups
+among leaves driven at strength 4 or more that clock no macro and no clock
+gate (the tile's flow uses the same procedure). The 55 groups
 that stand over 30 um from every such leaf's flip-flops keep their gates
 alone; 21 groups hold a flip-flop.
 

@@ -117,6 +117,16 @@ The runs of the new layout that failed, in order:
   Slews and loads are now repaired with 10% to spare (SLEW_MARGIN and
   CAP_MARGIN). The whole sign-off of that layout in the working build folder
   passed, with setup +0.249 and hold +0.135 ns.
+- The project's clock check then failed that layout on ``net_clk`` skew:
+  0.790 ns within the tile against 0.3, and 1.074 ns across both levels
+  against 0.8. The earliest register was ``spare_g11_11_sdfxtp_1`` at 1.021 ns
+  (slow corner), against 1.46 ns or later for every other register: that spare
+  flip-flop had joined a leaf that clocks the crossbar's clock gates, which the
+  tree reaches about 0.5 ns ahead of the registers (the tree builder's
+  CTS-0927). Spare flip-flops now join only leaves that clock no clock gate
+  and no macro, at both levels. The same 19 spare flip-flops then found a
+  leaf, and the clock check passed: 0.164 ns within a tile and 0.490 ns
+  across both levels (release 1.0: 0.142 and 0.472 ns).
 
 Release 1.1's tile is the release 1.0 netlist laid out by the flow, with
 ``flow/noc_tile/spare_plan.tcl`` run after global placement: the groups are

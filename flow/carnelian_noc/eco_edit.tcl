@@ -183,71 +183,28 @@ set spares [insert_spares $targets]
 lappend eco_new_cells {*}$spares
 
 # Each spare flip-flop joins the net_clk leaf with the nearest flip-flop, among leaves driven at strength 4 or
-# more that clock no macro, so that the added wire costs the leaf little slew.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_net_clk [$inst getName]] || ![regexp {_(4|6|8|12|16)$} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
-    if {$net eq "NULL"} {
-        continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set sinks {}
-            break
-        }
-        if {[$iterm isInputSignal]} {
-            lappend sinks [[$iterm getInst] getLocation]
-        }
-    }
-    if {[llength $sinks]} {
-        lappend leaves $sinks $net
-    }
-}
-if {[llength $leaves] == 0} {
-    error "spares: no net_clk leaf"
-}
+# more that clock no macro and no clock gate, so that the added wire costs the leaf little slew and the flop
+# is clocked with the registers. A group far from every such leaf (in the channels between the tiles) keeps its
+# gates alone.
+set names {}
 foreach inst $spares {
-    if {![string match *sdfxtp_1 [[$inst getMaster] getName]]} {
-        continue
+    dict set names $inst [$inst getName]
+}
+foreach net [spare_clocks $spares clkbuf_leaf_*_net_clk 30.0] {
+    if {[lsearch -exact $eco_touched_nets $net] < 0} {
+        lappend eco_touched_nets $net
     }
-    lassign [$inst getLocation] x y
-    set distance inf
-    foreach {sinks net} $leaves {
-        foreach sink $sinks {
-            set d [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set clock $net
-            }
-        }
-    }
-    # a group far from every such leaf (in the channels between the tiles) keeps its gates alone
-    if {$distance > 30.0 * $dbu} {
-        puts "spares: [$inst getName] left out, [format %.1f [expr {$distance / double($dbu)}]] um from the nearest leaf's sink"
-        set index [lsearch -exact $spares $inst]
-        set spares [lreplace $spares $index $index]
+}
+set kept {}
+foreach inst $spares {
+    if {[$block findInst [dict get $names $inst]] ne "NULL"} {
+        lappend kept $inst
+    } else {
         set index [lsearch -exact $eco_new_cells $inst]
         set eco_new_cells [lreplace $eco_new_cells $index $index]
-        odb::dbInst_destroy $inst
-        continue
     }
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $clock
-    if {[lsearch -exact $eco_touched_nets $clock] < 0} {
-        lappend eco_touched_nets $clock
-    }
-    puts "spares: [$inst getName] on [$clock getName], [format %.1f [expr {$distance / double($dbu)}]] um from its nearest sink"
 }
+set spares $kept
 
 # every spare and its tie net kept by later repairs and sweeps
 foreach inst $spares {

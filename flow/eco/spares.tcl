@@ -116,9 +116,12 @@ proc spare_clocks {spares pattern reach} {
         if {$net eq "NULL"} {
             continue
         }
+        # A leaf that feeds a clock gate or a hardened block is reached earlier than the registers (the tree
+        # builder puts the gates ahead of their branches), so a spare flop on it would set the skew.
         set points {}
         foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match *lclkp* [$master getName]]} {
                 set points {}
                 break
             }
