@@ -8,6 +8,8 @@ RELEASE_1_0_TILE_DEF := $(RELEASE_1_0)/build/noc_tile/final/noc_tile.def
 RELEASE_1_0_BLOCK_DEF := $(RELEASE_1_0)/build/carnelian_noc/final/carnelian_noc.def
 # the block's constraints as its flow wrote them, with the port budgets set against the built tree
 RELEASE_1_0_BLOCK_SDC := $(RELEASE_1_0)/build/carnelian_noc/results/sky130hd/carnelian_noc/base/6_1_fill.sdc
+# the block's extraction as its flow wrote it from the routed database, for the nets at the tile pins
+RELEASE_1_0_BLOCK_SPEF := $(RELEASE_1_0)/build/carnelian_noc/results/sky130hd/carnelian_noc/base/6_final.spef
 RELEASE_1_0_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_0) THREADS=$(THREADS)
 
 .PHONY: release-1.0 release-1.0-start release-1.0-signoff release-1.0-start-selftest
@@ -57,7 +59,7 @@ CARNELIAN_STAMPS := $(CARNELIAN_BUILD)/stamps
 CARNELIAN_ECO_INPUTS := $(RELEASE_1_0_DIGESTS) flow/eco/eco.tcl flow/eco/free_sites.tcl flow/eco/spares.tcl \
     flow/eco/spare_targets.tcl flow/carnelian_noc/eco_edit.tcl flow/carnelian_noc/padding.tcl rtl/cfg_decoder.sv \
     constraints/carnelian_noc.func.sdc flow/carnelian_noc/config.mk flow/wire_rc.tcl $(CARNELIAN_VIEWS)
-CARNELIAN_ECO = ECO_START=$(RELEASE_1_0_BLOCK_DEF) ECO_SDC=$(RELEASE_1_0_BLOCK_SDC) \
+CARNELIAN_ECO = ECO_START=$(RELEASE_1_0_BLOCK_DEF) ECO_SDC=$(RELEASE_1_0_BLOCK_SDC) ECO_START_SPEF=$(RELEASE_1_0_BLOCK_SPEF) \
     ECO_EDIT=flow/carnelian_noc/eco_edit.tcl ECO_PADDING=flow/carnelian_noc/padding.tcl \
     $(CARNELIAN_ROUTER_FLOW) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 

@@ -108,6 +108,17 @@ antennas and puts a diode beside each breaking pin in free sites, moving fill
 aside, and routes those nets again: 19 nets by the router's own check, after
 which the sign-off's antenna check passes.
 
+A later tile layout drove ``outer_y_tx_data[126]`` of the south-west tile with
+a ``clkbuf_2`` where the tile before had a ``clkbuf_4``. The sign-off's
+electrical check then read 0.519 ns on that release 1.0 net against 0.5 ns,
+where the ECO's slew repair, on the estimate from placement, had read 0.367 ns
+and left it. The start's own extraction, which release 1.0's flow wrote from
+the routed start, reads 0.492 ns there. The ECO now repairs the nets at the
+tile pins first on that extraction, with every other net held (70 slew
+violations, 74 buffers), and then the patch's nets on the estimate as before
+(63, 65 buffers). The electrical check then passes, with block setup
++0.240 ns and hold +0.053 ns in a quick sign-off run of the working build.
+
 The first run placed the whole patch at the centre of the 16 answer
 registers, which lie up to 650 um apart. ``response_data[15]`` missed setup
 by 2.18 ns: its old driver, an ``o2bb2ai_1``, drove 0.06 pF to the far

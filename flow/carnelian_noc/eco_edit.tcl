@@ -231,7 +231,45 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The new tile views drive and load release 1.0's routed nets at the tile pins. The estimate from placement read
+# 0.37 ns on one such net where the sign-off read 0.52 against 0.5, so those nets are judged first on the start's
+# own extraction (written by release 1.0's flow from the start's database), with every other net held. Nets
+# that the patch changed keep the estimate, as their extraction is stale.
 estimate_parasitics -placement
+if {[info exists ::env(ECO_START_SPEF)] && $::env(ECO_START_SPEF) ne ""} {
+    if {![file exists $::env(ECO_START_SPEF)]} {
+        error "eco: no start parasitics $::env(ECO_START_SPEF)"
+    }
+    set held {}
+    set free 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set tile 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set tile 1
+                break
+            }
+        }
+        if {$tile && [lsearch -exact $eco_touched_nets $net] < 0} {
+            incr free
+        } else {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_START_SPEF)
+    }
+    puts "eco: [format %d $free] nets at the tile pins repaired on the start's extraction"
+    repair_design -slew_margin 15
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    estimate_parasitics -placement
+}
 repair_design -slew_margin 15
 set added {}
 set resized {}
