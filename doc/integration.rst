@@ -17,12 +17,14 @@ changes). The block of release 1.1 is release 1.0's routed block with those
 additions laid in by an ECO, and the tile was laid out anew from the same
 netlist with its spares; the pins, pin order, outline and supplies of both
 levels are those of release 1.0. The release 1.1 run was ``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of 3037cb8 and 411705f
-(record Release 1.1). Figures in the sections on the revision, the spares and
-the metal-only trial come from release 1.1. Figures elsewhere in this document
-come from the release 1.0 run (make signoff at a7b29ef from a clean checkout,
-and make signoff-release at 7a2a80e) unless another run is named; release
-1.1's sign-off figures that replace them are in the record Release 1.1.
+THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of 9220c0a with an empty
+build folder, followed by ``make signoff-release`` at d77d3d9 on the same
+layouts (record Release 1.1). Figures in the sections on the revision, the
+spares, the metal-only trial and the block's clocks come from release 1.1.
+Figures elsewhere in this document come from the release 1.0 run (make signoff
+at a7b29ef from a clean checkout, and make signoff-release at 7a2a80e) unless
+another run is named; release 1.1's sign-off figures that replace them are in
+the record Release 1.1.
 
 In release 1.0 the tile's layout was that of commit e0ed795, from the same
 netlist, and the block was laid out again. Its flow now estimates wires with values fitted to the
@@ -419,10 +421,10 @@ Block clocks
 The specification budgets 2.0 ns for the trunk from ``net_clk`` to the tile
 clock pins and 1.5 ns for the tile's tree, at most 4.0 ns of insertion against
 a limit of 6.0 ns, 0.8 ns of skew across both levels and 0.3 ns within a tile
-(Carnelian-NOC specification, Clocks and timing budgets). The release run's
-clock check measured the following across the block and its four tiles at the
-slow corner. The last figure of each insertion range carries the late derate
-of 5%.
+(Carnelian-NOC specification, Clocks and timing budgets). The release 1.1
+run's clock check measured the following across the block and its four tiles
+at the slow corner. The last figure of each insertion range carries the late
+derate of 5%.
 
 .. list-table::
    :header-rows: 1
@@ -433,44 +435,46 @@ of 5%.
      - Skew across both levels (ns)
      - Skew within a tile (ns)
    * - ``net_clk``
-     - 13,140
-     - 3.081 to 3.553 (3.731)
-     - 0.472
-     - 0.142
+     - 13,237
+     - 3.081 to 3.571 (3.749)
+     - 0.490
+     - 0.164
    * - ``cluster_nw_clk``
      - 597
-     - 1.666 to 1.742 (1.829)
-     - 0.076
+     - 1.666 to 1.765 (1.854)
+     - 0.100
      - 0.034
    * - ``cluster_ne_clk``
      - 597
-     - 1.593 to 1.802 (1.892)
-     - 0.209
-     - 0.034
+     - 1.592 to 1.826 (1.917)
+     - 0.234
+     - 0.035
    * - ``cluster_se_clk``
      - 597
-     - 1.767 to 1.901 (1.996)
-     - 0.133
-     - 0.034
+     - 1.766 to 1.925 (2.021)
+     - 0.158
+     - 0.035
    * - ``cluster_sw_clk``
      - 597
-     - 1.776 to 1.944 (2.041)
-     - 0.168
-     - 0.034
+     - 1.779 to 1.967 (2.065)
+     - 0.188
+     - 0.035
    * - ``cfg_clk``
      - 76
-     - 0.515 to 0.520 (0.546)
-     - 0.006
+     - 0.514 to 0.521 (0.547)
+     - 0.007
      -
 
-At the fast corner ``net_clk`` arrives from 1.128 to 1.301 ns (1.366 ns) with
-0.173 ns of skew. One buffer at the end of the trunk drives the clock pins of
-all four tiles, and in flat timing's worst agent-link path at the slow corner
-it switches at 1.60 ns with the late derate, within the trunk's 2.0 ns share.
-The tile's tree takes 1.62 to 1.76 ns (1.85 ns with the late derate, Tile,
-below), more than its 1.5 ns share, but the latest arrival with the late
-derate, 3.731 ns, is within the 4.0 ns budget. The limit of 6.0 ns and both
-skew limits are met.
+The ``net_clk`` registers include the spare flip-flops (19 in each tile, 21 in
+the block), each on a leaf that clocks registers only. At the fast corner
+``net_clk`` arrives from 1.128 to 1.307 ns (1.372 ns) with 0.179 ns of skew.
+One buffer at the end of the trunk drives the clock pins of all four tiles;
+in release 1.0's flat timing, whose trunk the ECO kept, its worst agent-link
+path at the slow corner switched it at 1.60 ns with the late derate, within
+the trunk's 2.0 ns share. The tile's tree takes 1.683 to 1.847 ns (1.939 ns
+with the late derate) in release 1.1, more than its 1.5 ns share, but the
+latest arrival with the late derate, 3.749 ns, is within the 4.0 ns budget.
+The limit of 6.0 ns and both skew limits are met.
 
 Block power grid, area and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1014,7 +1018,7 @@ net and connects its output.
      - 25 (19 with a flip-flop)
      - 319
      - 1.20%
-     - 133 um
+     - 92 um
    * - ``carnelian_noc``
      - 76 (21 with a flip-flop)
      - 933

@@ -470,7 +470,7 @@ the layout has free sites near its target.
      - 25, of which 19 with a flip-flop
      - 319
      - 1.20%
-     - 133 um
+     - 92 um
    * - Block
      - each egress FIFO and each stream buffer's control, the configuration
        port and decoder, an 8 x 8 grid where the rows have room, and more until
@@ -481,9 +481,9 @@ the layout has free sites near its target.
      - 254 um
 
 Reach is the largest distance from a logic cell to the centre of its nearest
-group, and a group's cells lie within 64 um (tile) and 26 um (block) of their
+group, and a group's cells lie within 47 um (tile) and 26 um (block) of their
 centre. Both figures come from ``scripts/spares_report.py`` on the final
-layouts, and the runs/ pictures mark the groups.
+layouts of the release 1.1 run, and the runs/ pictures mark the groups.
 
 The tile places its spares after global placement, and detailed placement
 legalises them with the rest. The block's spares were laid into the routed

@@ -284,6 +284,28 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Block ECO, release 1.1
+   * - noc_tile, release 1.1 run, spare flip-flops off the clock gates' leaves
+     - 9220c0a
+     - tile
+     - sign-off and release bars, passed
+     - +0.127
+     - 0.000
+     - +0.103
+     - not read
+     - 0
+     - 0.3257
+     - Release 1.1
+   * - carnelian_noc, release 1.1 run, tile-pin nets repaired on the start's extraction
+     - 9220c0a
+     - block
+     - sign-off and release bars, passed; every script passed
+     - +0.142
+     - 0.000
+     - +0.057
+     - not read
+     - 0
+     - 6.394
+     - Release 1.1
    * - carnelian_noc, metal-only trial to revision 1.2
      - 3037cb8
      - block

@@ -25,14 +25,19 @@ attempts on the routed release 1.0 tile left 54 to 83 router violations
 outline. A metal-only trial set the revision to 1.2 by moving two tie
 connections (record Metal-only revision trial).
 
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 3037cb8
-gave SIGNOFF PASS for `noc_tile` (29 passed, its frozen check against release
-1.0 included). The block's sign-off in that run failed its antenna check on 7
-release 1.0 nets into tile pins, so the ECO now adds diodes there (411705f),
-and the block was built again in the same clone and folder at 411705f and
-signed off with `--record`: SIGNOFF PASS for `carnelian_noc` (31 passed, its frozen check included). After it, flat timing across the block and its four tiles passed in both modes at both corners, and the floorplan check, the scan shift simulation, the reset checks, the revision tie check and the spare report passed, but the clock check failed: the skew of `net_clk` across both levels is 1.074 ns, over the 0.8 ns that the requirements allow, because the tile's new clock tree is not balanced between its gated and free branches. The hand-off views, their constraint, abstract and LEF checks and the hand-off timing passed; of the hand-off self-tests one (`timing_tile_fast_parasitics`) no longer fails on its bad input with the new tile, so that self-test fails. Its figures are in
-runs/signoff.csv, and the figures below come from that run (record Release
-1.1) unless a row names another. Release 1.1 is therefore not released: the clock skew is open, and `make signoff-release` was not run on these layouts.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 9220c0a
+with an empty build folder built release 1.0's layouts, laid the tile out
+anew, ran the block's ECO and gave SIGNOFF PASS for `noc_tile` (29 passed) and
+`carnelian_noc` (31 passed), each with its frozen check against release 1.0.
+Every script passed after it: flat timing across the block and its four tiles
+in both modes at both corners, the clock check, the floorplan check, the scan
+shift simulation, the reset checks, the revision tie check, the spare report,
+the hand-off views with their checks and self-tests, and hand-off timing. Its
+figures were committed as runs/signoff.csv in d77d3d9, and `make
+signoff-release` then gave SIGNOFF PASS at both levels on the same layouts
+(30 and 32 checks passed, the record check included). Release 1.1 is
+released. The figures below come from that run (record Release 1.1) unless a
+row names another.
 
 The integration notes are in [doc/integration.rst](doc/integration.rst), and
 the tools and the step each runs in [tools/README.rst](tools/README.rst).
@@ -44,25 +49,25 @@ the tools and the step each runs in [tools/README.rst](tools/README.rst).
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Lanes per link | 3 to 7, planned 6 | 5: at 6 the full 26 x 26 crossbar routes on met1 to met4 only up to 42% starting utilization (58% required), and the tile at 42% makes the block 7.46 mm2, over 7 mm2; tried flat at 58%, one-bit slices, four-bit slices and a four-bit ring | 763cf28, records Router tile routing at six lanes and Router tile, crossbar in bit slices |
-| Cells | about 109,000 at 6 lanes (estimate) | synthesized at 5 lanes: 18,184 per tile and 16,729 at the block level (release 1.0: 89,558 in all); placed with spares and repair buffers: 23,379 per tile, 36,762 at the block level | 3037cb8 (tile) and 411705f (block), release run (size, placement) |
-| Revision | readable, metal-programmable | `REVISION` reads 0x0101; each bit on its own tie cell in the final netlist (check passes, fails on a folded synthesis); 13 of 13 revision mutants caught; revision 1.2 set by moving 2 tie connections, base layers unchanged, equal to the 1.2 RTL | 411705f, CI run and release run (check-revision-ties, revision-mutants, revision-trial) |
-| Spare cells | groups near the logic at both levels | tile: 25 groups, 319 cells, 1.20% of cell area, every logic cell within 133 um of a group; block: 76 groups, 933 cells, 1.72%, within 254 um; 19 and 21 groups with a flip-flop | 3037cb8 (tile) and 411705f (block), release run (spares-report) |
-| ECO on release 1.0 | release 1.0 cells, pins and tree kept | block: frozen check passes (placement, clock tree, pins, pin order, outline, ports); cells added 1,135, removed, resized and moved 0, nets rerouted 568; tile laid out anew, ports, pins, pin order and outline kept | 3037cb8 (tile) and 411705f (block), release run (frozen) |
-| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | 3037cb8, release run (bench) |
-| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | 3037cb8, release run (bench) |
-| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.249 ns (ss), hold +0.135 ns (ff), SIGNOFF PASS | 3037cb8, release run |
-| Block clock, 110 MHz | setup and hold >= 0 | setup +0.062 ns (ss; worst path from `cluster_sw_in_data[47]` into `u_tile_sw`, through the tile's abstract, so an estimate), hold +0.053 ns (ff), SIGNOFF PASS | 3037cb8 (tile) and 411705f (block), release run |
-| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.012 ns (func, slow), hold +0.054 ns (func, fast); the tile alone +0.038 and +0.142 ns | 3037cb8 (tile) and 411705f (block), release run (`make flat-timing`) |
-| Hand-off timing | equal to flat timing within the stated tolerance | PASS at both levels in both modes at both corners; one of its two self-tests no longer fails on its bad input | 3037cb8 (tile) and 411705f (block), release run (`make handoff-timing`, `make handoff-selftest`) |
-| Starting utilization, channels | 58% per partition; channels at most 40 um | floorplan check passes on the tile's floorplan and both final layouts (release 1.0: tile 57.9%, channels 20.24 and 20.40 um; the floorplan and the block's channels are unchanged) | 3037cb8 (tile) and 411705f (block), release run (`make check-floorplan`) |
-| Insertion delay and skew | at most 6.0 ns; skew at most 0.8 ns | FAIL: net_clk skew across both levels 1.074 ns against 0.8, and 0.790 ns within each tile against the project's 0.3 (release 1.0: 0.472 and 0.142); the tile's tree, aimed at 0.16 ns, reaches its gated branches about 0.74 ns after the others | 3037cb8 (tile) and 411705f (block), release run (`make clock-check`) |
-| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097; tile 500.94 x 650.08 um (unchanged) | 3037cb8 (tile) and 411705f (block), release run (goals, frozen) |
-| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.069%; block 1.456% (VDD), fed at both ends of its met5 straps | 3037cb8 (tile) and 411705f (block), release run |
-| Power | none set | tile 32.6 mW; block 306.8 mW on the workload at tt (estimate) | 3037cb8 (tile) and 411705f (block), release run |
-| Detailed routing | no violation | tile 0, block 0 | 3037cb8 (tile) and 411705f (block), release run |
-| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels | 3037cb8 (tile) and 411705f (block), release run |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 3037cb8 (tile) and 411705f (block), release run |
-| Testbench time | under 40 s | 12.3 s (block), 11.8 s (tile) for 12 runs | 3037cb8 (tile) and 411705f (block), release run (bench) |
+| Cells | about 109,000 at 6 lanes (estimate) | synthesized at 5 lanes: 18,184 per tile and 16,729 at the block level (release 1.0: 89,558 in all); placed with spares and repair buffers: 23,469 per tile, 36,767 at the block level | 9220c0a, release run (size, placement) |
+| Revision | readable, metal-programmable | `REVISION` reads 0x0101; each bit on its own tie cell in the final netlist (check passes, fails on a folded synthesis); 13 of 13 revision mutants caught; revision 1.2 set by moving 2 tie connections, base layers unchanged, equal to the 1.2 RTL | 9220c0a, release run (check-revision-ties) and CI run (revision-mutants, revision-trial) |
+| Spare cells | groups near the logic at both levels | tile: 25 groups, 319 cells, 1.20% of cell area, every logic cell within 92 um of a group; block: 76 groups, 933 cells, 1.72%, within 254 um; 19 and 21 groups with a flip-flop | 9220c0a, release run (spares-report) |
+| ECO on release 1.0 | release 1.0 cells, pins and tree kept | block: frozen check passes (placement, clock tree, pins, pin order, outline, ports); cells added 1,144, removed, resized and moved 0, nets rerouted 584; tile laid out anew, ports, pins, pin order and outline kept | 9220c0a, release run (frozen) |
+| Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | 9220c0a, release run (bench) |
+| Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | 9220c0a, release run (bench) |
+| Tile clock, 110 MHz | setup and hold >= 0 | setup +0.277 ns (ss), hold +0.120 ns (ff), SIGNOFF PASS, release bars PASS | 9220c0a, release run; d77d3d9, `make signoff-release` |
+| Block clock, 110 MHz | setup and hold >= 0 | setup +0.240 ns (ss; worst path from `u_tile_ne` pin `ingress_ready[1]` to `cluster_ne_in_ready[1]`, through the tile's abstract, so an estimate), hold +0.053 ns (ff), SIGNOFF PASS, release bars PASS | 9220c0a, release run; d77d3d9, `make signoff-release` |
+| Flat timing, block and four tiles | setup and hold >= 0 in every mode at both corners | setup +0.147 ns (func, slow), hold +0.055 ns (func, fast); the tile alone +0.147 and +0.129 ns | 9220c0a, release run (`make flat-timing`) |
+| Hand-off timing | equal to flat timing within the stated tolerance | PASS at both levels in both modes at both corners; both self-tests fail on their bad inputs | 9220c0a, release run (`make handoff-timing`, `make handoff-selftest`) |
+| Starting utilization, channels | 58% per partition; channels at most 40 um | floorplan check passes on the tile's floorplan (57.9%) and both final layouts (release 1.0: channels 20.24 and 20.40 um; the block's floorplan is unchanged) | 9220c0a, release run (`make check-floorplan`) |
+| Insertion delay and skew | at most 6.0 ns; skew at most 0.8 ns | net_clk 3.081 to 3.571 ns (3.749 ns with the late derate) at the slow corner, skew across both levels 0.490 ns, within each tile 0.164 ns against the project's 0.3 (release 1.0: 0.472 and 0.142) | 9220c0a, release run (`make clock-check`) |
+| Outline | at most 7 mm2, aspect 0.9 to 1.1 | 2,648.68 x 2,414.00 um, 6.394 mm2, 1.097; tile 500.94 x 650.08 um (unchanged) | 9220c0a, release run (goals, frozen) |
+| Static IR drop | 3% per rail (1.2% tile, 1.8% block) | tile 0.073%; block 1.466% (VDD), fed at both ends of its met5 straps | 9220c0a, release run |
+| Power | none set | tile 32.9 mW; block 307.9 mW on the workload at tt (estimate) | 9220c0a, release run |
+| Detailed routing | no violation | tile 0, block 0 | 9220c0a, release run |
+| Mutants | 85% all, 70% control | 30/30 and control 20/20 at both levels | 9220c0a, release run |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 9220c0a, release run |
+| Testbench time | under 40 s | 15.6 s (block), 15.4 s (tile) for 12 runs | 9220c0a, release run (bench) |
 Figures that rest on the tile's abstract or the SRAM's typical-only timing view
 are estimates, and so are power and IR drop, which count each SRAM at its
 Liberty power and 6 mW more. The flat timing and clock figures come from the
@@ -73,7 +78,7 @@ levels.
 
 | Release | Commit | Build and sign-off |
 |---|---|---|
-| 1.1 | this checkout | `make signoff` builds release 1.0's layouts in `build/release_1_0`, checks their digests, lays the tile out anew, runs the block's ECO on release 1.0's routed block, and signs off both levels; `make signoff-release` applies the release bars |
+| 1.1 | 9220c0a (figures in d77d3d9) | `make signoff` builds release 1.0's layouts in `build/release_1_0`, checks their digests, lays the tile out anew, runs the block's ECO on release 1.0's routed block, and signs off both levels; `make signoff-release` applies the release bars |
 | 1.0 | a7b29ef | `make release-1.0` builds its layouts from that commit with its own make in `build/release_1_0`, and `make release-1.0-signoff` runs its `make signoff` there; a checkout of a7b29ef builds and signs off the same on its own |
 
 ## What is closed and what is open
@@ -85,7 +90,8 @@ at both levels with their report and pictures, release 1.0 rebuilt from its
 commit with its digests checked (and the check seen to refuse a changed start),
 the block's ECO on release 1.0's routed block with the sign-off's frozen check,
 the tile laid out anew with its record of ECO attempts, and the metal-only
-trial to revision 1.2. Everything closed in release 1.0 stays closed: the
+trial to revision 1.2, with release 1.1's clock check, hand-off self-tests and
+release bars passing. Everything closed in release 1.0 stays closed: the
 specification, interface and design review, the protocol models, both levels'
 constraints by mode, scan, the four-state reset check, the floorplan check, the
 flow gate, flat timing and the clock check, the hand-off views with their
@@ -93,12 +99,6 @@ checks. Nothing is on the pending list.
 
 Open or not done, with the reason:
 
-- The clock check fails: `net_clk` skew across both levels is 1.074 ns against the requirements' 0.8 ns, and 0.790 ns within each tile against the project's 0.3 ns. The tile's tree was aimed at a slew of 0.16 ns to pass the sign-off's clock slew limit with the spares in, and that tree reaches the crossbar's gated branches about 0.74 ns after its free branches (record Tile spares by ECO). The sign-off's own clock checks and flat timing pass. Release 1.1 is not released until this is closed.
-- `make signoff-release` was not run for release 1.1.
-- The hand-off timing self-test `timing_tile_fast_parasitics` (the tile timed
-  with its fast parasitics in place of the slow ones) exits 0 on the release
-  1.1 tile, so that check no longer shows it can fail on that input.
-- Setup margins are small: the block's sign-off +0.062 ns (through the tile's abstract) and flat timing +0.012 ns, against +0.300 and +0.117 ns in release 1.0.
 - The tile was laid out anew, not changed by ECO: four ECO attempts on the
   routed release 1.0 tile left 54 to 83 router violations, because its met1
   covers nearly all free sites (record Tile spares by ECO). Its frozen check
@@ -106,6 +106,9 @@ Open or not done, with the reason:
 - 55 of the block's 76 spare groups and 6 of the tile's 25 hold no
   flip-flop, because a spare flip-flop more than 30 um from a strong `net_clk`
   leaf's flip-flops broke the clock slew limit.
+- The block's ECO judges slews on the nets at the tile pins on release 1.0's
+  extraction, which release 1.0's flow writes beside the routed start. The
+  committed digests cover the start's DEF and constraints, not that file.
 - The static IR drop feeds the block's grid at both ends of its met5 straps,
   where the chip's straps join them. The chip's own grid and its pads or bumps
   are not known here, so their drop is not included.
