@@ -509,9 +509,11 @@ start whose DEF or written constraints differ from the digests in
   release 1.0 cell keeps its place. In ``phase[1]`` with ``0x10FE`` decoded, each
   ``response_data`` register takes the answer in place of its old input:
   ``READ_ONLY`` on a write, the revision on a read, from 16 tie cells with one
-  ``or2`` or ``and2b`` each. The old input passes one ``a21o``. A slew repair with every release 1.0
-  cell kept as it is buffers the patch's long nets, and its buffers go into
-  free sites too, as do diodes on the release 1.0 nets that the new tile's
+  ``or2`` or ``and2b`` each. The old input passes one ``a21o``. A slew repair
+  with every release 1.0 cell kept as it is buffers the release 1.0 nets at
+  the tile pins, judged on release 1.0's own extraction since the new tile
+  drives and loads them differently, and then the patch's long nets, judged on
+  the placement estimate. Its buffers go into free sites too, as do diodes on the release 1.0 nets that the new tile's
   abstract puts over an antenna limit. The sign-off's equivalence check proves
   the result equal to the synthesized 1.1 RTL.
 
