@@ -167,5 +167,6 @@ CI
 ``.ci/run`` from a clean clone of 9220c0a, with an empty HOME and an empty
 build folder, passed in 1,586 s (26.4 min), with the release run's sign-off
 sharing the machine. Its first step builds release 1.0's layouts, the tile and
-the source checks side by side. Runs at 411705f and 3037cb8 passed in 1,454 s
-and 1,365 s.
+the source checks side by side. A run at 0e0fcb1, which records this
+release, passed in 1,525 s; runs at 411705f and 3037cb8 passed in 1,454 s and
+1,365 s.
