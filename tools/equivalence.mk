@@ -78,7 +78,9 @@ define carnelian_equivalence_job
 endef
 
 .PHONY: carnelian_noc-equivalence carnelian_noc-equivalence-selftest
-carnelian_noc-equivalence: carnelian_noc-final
+# The routed netlist is that of the block's flow or of an ECO on it, whichever built the block last, so the check
+# builds neither and fails without one.
+carnelian_noc-equivalence:
 	rm -rf $(CARNELIAN_EQUIVALENCE)
 	mkdir -p $(CARNELIAN_EQUIVALENCE)/inputs
 	$(PYTHON_EXE) tools/remove_port.py scan_out $(CARNELIAN_RESULTS)/6_final.v $(CARNELIAN_EQUIVALENCE)/inputs/netlist.v
