@@ -6,7 +6,9 @@ in three passes: ordinary operation; limits, errors and mode changes; and the
 area, pin, timing, clock and power budgets. A second review of the plan added
 R-11 to R-14, the tile's first layout R-15, and the block's first route
 R-16 and R-17. The review of the release 1.1 plan (revision register and spare
-cells by ECO on the release 1.0 layouts) added R-18 to R-22. Each row gives the failing case that was worked through the plan,
+cells by ECO on the release 1.0 layouts) added R-18 to R-22, and a rebuild of
+release 1.1 from a clean checkout as its user would make it added R-23 to R-26.
+Each row gives the failing case that was worked through the plan,
 its severity, the fix that the specification now carries, and the test or run
 that covers it with its present result.
 
@@ -219,6 +221,42 @@ that covers it with its present result.
        attempts stands in place of the frozen figures.
      - The tile, laid out anew (run record Tile spares by ECO), and its
        frozen check.
+   * - R-23
+     - Release 1.1 changed the configuration decoder, the testbench and the
+       tile's flow settings in place and rebuilt release 1.0 from the history
+       of the repository. A source archive of release 1.1 could not build it,
+       and the tree no longer held release 1.0's decoder, testbench or tile
+       settings.
+     - serious
+     - The tree holds release 1.0's RTL, testbench, constraints, flows and
+       sign-off configurations. ``eco/`` holds release 1.1: the RTL and
+       testbench patches, which make applies to a copy in the build folder,
+       the tile's settings as an overlay on its frozen flow, the block's ECO
+       scripts, and the digests of both releases' layouts. Release 1.1 has
+       sign-off configurations of its own, with the ``[frozen]`` table and its
+       goals.
+     - ``make release-1.0`` from the checkout meets release 1.0's digests, and
+       release 1.1's final DEFs and netlists meet the digests of its release
+       run (``make release-1.1-digests``, run record Release 1.1.1).
+   * - R-24
+     - The integration notes of release 1.1 gave the figures of release 1.0's
+       tile (setup +0.345 ns, IR drop 0.081%, 23,571 cells), which release 1.1
+       does not deliver.
+     - serious
+     - Every figure of the integration notes comes from the release 1.1.1 run
+       on the delivered layouts, and release 1.0's appear only as labelled
+       comparisons. The budgets, derived again from those layouts, are
+       unchanged.
+     - Integration notes, and run record Release 1.1.1.
+   * - R-25
+     - The block's ECO reads release 1.0's extraction for the nets at the
+       tile pins, which the start's digests did not cover, so a changed
+       extraction would have gone into the ECO unseen.
+     - minor
+     - The extraction's digest joins those of the DEFs and constraints.
+     - The start check, and its self-test, which refuses a copy with one
+       changed DEF coordinate and one with one changed resistance in the
+       extraction (``make release-1.0-start-selftest``).
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

@@ -493,10 +493,33 @@ Release 1.1
 -----------
 
 Release 1.1 adds the revision register and the spare cells. It is an ECO on the
-signed-off layouts of release 1.0 (commit a7b29ef), which ``make`` rebuilds from
-that commit in a folder of its own, ``build/release_1_0``. The ECO refuses a
-start whose DEF or written constraints differ from the digests in
-``flow/eco/release_1_0.sha256``.
+signed-off layouts of release 1.0 (commit a7b29ef). The repository's RTL,
+testbench, constraints, flows and sign-off configurations of both levels are
+those of release 1.0, and ``make release-1.0`` rebuilds its layouts from them
+in a folder of its own, ``build/release_1_0``. The ECO refuses a start whose
+DEF, written constraints or extraction differs from the digests committed with
+it.
+
+Everything of release 1.1 stands in ``eco/``:
+
+- the RTL patch (the ``REVISION`` register) and the testbench patch, which
+  make applies to a copy of the RTL and testbench in ``build/release_1_1``.
+  Release 1.1's synthesis, testbench, coverage, mutants, equivalence and
+  revision checks read that copy.
+- the tile's settings for its new layout, as an overlay on release 1.0's tile
+  flow (spare plan after global placement, spare flip-flops on the clock tree,
+  a slew aim of 0.16 ns, slew and load margins of 10%, port buffers back at
+  their pins after the repair).
+- the block's ECO scripts, which run on release 1.0's routed block.
+- the digests of release 1.0's starts and of release 1.1's final DEFs and
+  netlists (``make release-1.1-digests``).
+
+Each level of release 1.1 has a sign-off configuration of its own. It includes
+the level's limits, adds the ``[frozen]`` table against release 1.0's routed
+DEF, and sets the ECO's own goals. The block may remove, resize or move no
+release 1.0 cell, and the tile's synthesized netlist must have release 1.0's
+18,184 cells. The spare count and reach and the revision's value and ties are
+judged by the project's scripts (Revision, Spare cells).
 
 - Tile: the spares alone; its function is unchanged. The ECO on the routed
   tile left 54 to 83 router violations in four attempts (run record Tile spares

@@ -101,19 +101,8 @@ carnelian_noc-cts: carnelian_noc-place
 carnelian_noc-route: carnelian_noc-cts
 	$(CARNELIAN_ROUTER_FLOW) route
 
-# Release 1.1 takes the block from the ECO on release 1.0's routed block; CARNELIAN_LAYOUT=flow lays it out anew.
-CARNELIAN_LAYOUT ?= eco
-ifeq ($(CARNELIAN_LAYOUT),eco)
-CARNELIAN_FINAL_STAGE = $(MAKE) --no-print-directory $(CARNELIAN_NETLIST) carnelian_noc-eco
-CARNELIAN_GDS_STAGE = $(MAKE) --no-print-directory $(CARNELIAN_RESULTS)/6_final.gds
-else
-CARNELIAN_FINAL_STAGE = $(MAKE) --no-print-directory carnelian_noc-route && \
-    $(CARNELIAN_ROUTER_FLOW) $(CARNELIAN_LOGS)/6_report.log $(CARNELIAN_RESULTS)/6_final.v
-CARNELIAN_GDS_STAGE = $(CARNELIAN_ROUTER_FLOW) gds
-endif
-
-carnelian_noc-final:
-	$(CARNELIAN_FINAL_STAGE)
+carnelian_noc-final: carnelian_noc-route
+	$(CARNELIAN_ROUTER_FLOW) $(CARNELIAN_LOGS)/6_report.log $(CARNELIAN_RESULTS)/6_final.v
 	mkdir -p $(CARNELIAN_FINAL)
 	cp $(CARNELIAN_RESULTS)/6_final.def $(CARNELIAN_FINAL)/carnelian_noc.def
 	cp $(CARNELIAN_RESULTS)/6_final.v $(CARNELIAN_FINAL)/carnelian_noc.v
@@ -123,8 +112,6 @@ carnelian_noc-final:
 
 # the tiles' and SRAMs' layouts are merged, and the block's pin shapes are drawn on datatype 20 too
 carnelian_noc-gds: carnelian_noc-final
-	$(CARNELIAN_GDS_STAGE)
+	$(CARNELIAN_ROUTER_FLOW) gds
 	$(PYTHON_EXE) flow/noc_tile/pin_shapes.py $(CARNELIAN_RESULTS)/6_final.gds $(CARNELIAN_FINAL)/carnelian_noc.gds > $(CARNELIAN_BUILD)/pin_shapes.log 2>&1 || (tail -20 $(CARNELIAN_BUILD)/pin_shapes.log; exit 1)
 	tail -1 $(CARNELIAN_BUILD)/pin_shapes.log
-
--include flow/eco.mk

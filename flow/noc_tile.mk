@@ -38,9 +38,8 @@ endef
 $(eval $(call noc_tile_stamp,synth,$(NOC_TILE_NETLIST) constraints/noc_tile.func.sdc,1_synth.odb))
 $(eval $(call noc_tile_stamp,floorplan,flow/noc_tile/config.mk flow/noc_tile/size.tcl flow/noc_tile/pins.tcl flow/noc_tile/straps.tcl flow/noc_tile/scan_swap.tcl,2_1_floorplan.odb))
 $(eval $(call noc_tile_stamp,pdn,flow/noc_tile/pdn.tcl flow/noc_tile/straps.tcl,2_4_floorplan_pdn.odb))
-$(eval $(call noc_tile_stamp,place,flow/noc_tile/global_place_done.tcl flow/noc_tile/scan_stitch.tcl flow/port_buffers.tcl flow/noc_tile/padding.tcl \
-    flow/noc_tile/spare_plan.tcl flow/eco/spares.tcl flow/eco/spare_targets.tcl,3_3_place_gp.odb))
-$(eval $(call noc_tile_stamp,cts,flow/noc_tile/tree.tcl flow/eco/spares.tcl flow/port_buffers.tcl flow/noc_tile/padding.tcl constraints/noc_tile.func.sdc,4_1_cts.odb))
+$(eval $(call noc_tile_stamp,place,flow/noc_tile/global_place_done.tcl flow/noc_tile/scan_stitch.tcl flow/port_buffers.tcl flow/noc_tile/padding.tcl,3_3_place_gp.odb))
+$(eval $(call noc_tile_stamp,cts,flow/noc_tile/tree.tcl flow/noc_tile/padding.tcl constraints/noc_tile.func.sdc,4_1_cts.odb))
 $(eval $(call noc_tile_stamp,grt,flow/noc_tile/route_layers.tcl flow/noc_tile/antennas.tcl,5_1_grt.odb))
 $(eval $(call noc_tile_stamp,final,flow/noc_tile/final_report.tcl flow/noc_tile/clock_report.tcl,6_1_fill.odb))
 

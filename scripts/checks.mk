@@ -15,7 +15,7 @@ latest_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb
 check-floorplan: check-floorplan-tile check-floorplan-block
 
 check-floorplan-tile:
-	@$(call floorplan_settings,flow/noc_tile/config.mk); \
+	@$(call floorplan_settings,$(NOC_TILE_CONFIG)); \
 	failed=0; status=3; \
 	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell; do \
 	    [ -f $(TILE_RESULTS)/$$stage.odb ] || continue; \
@@ -43,7 +43,7 @@ check-floorplan-selftest:
 	@passed=0; failed=0; \
 	for case in $(FLOORPLAN_CASES); do \
 	    level=$${case%%_*}; stage=$${case#*_}; stage=$${stage%%_*}; \
-	    if [ $$level = tile ]; then config=flow/noc_tile/config.mk; else config=flow/carnelian_noc/config.mk; fi; \
+	    if [ $$level = tile ]; then config=$(NOC_TILE_CONFIG); else config=flow/carnelian_noc/config.mk; fi; \
 	    if [ $$stage = floorplan ]; then source=$(TILE_RESULTS)/2_3_floorplan_tapcell.odb; \
 	    elif [ $$level = tile ]; then source=$(TILE_LAYOUT); else source=$(BLOCK_LAYOUT); fi; \
 	    copy=$(CHECKS)/floorplan/$$case.odb; log=$(CHECKS)/floorplan/$$case.log; \
@@ -74,13 +74,13 @@ check-floorplan-selftest:
 	[ $$failed -eq 0 ]
 
 # reset X-propagation from an all-X start
-DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 RESET_XCHECK_MODELS = tb/sram_model.sv -DFUNCTIONAL -DUNIT_DELAY= \
     -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v scripts/reset_xcheck.sv
 RESET_XCHECK = $(SIMULATE) $(SIMULATE_TOP) reset_xcheck_tb -f
 
-check-reset-x:
+check-reset-x: $(DESIGN_PREREQUISITES)
 	@mkdir -p $(CHECKS)/reset
 	@printf '%s\n' $(DESIGN_RTL) $(RESET_XCHECK_MODELS) > $(CHECKS)/reset/rtl.f
 	@$(RESET_XCHECK) $(CHECKS)/reset/rtl.f > $(CHECKS)/reset/rtl.log 2>&1 || status=$$?; \
@@ -88,10 +88,11 @@ check-reset-x:
 	grep -q '^reset X check: PASS' $(CHECKS)/reset/rtl.log && [ -z "$$status" ]
 
 # the same bench on a copy of the RTL with one reset taken out
-check-reset-x-selftest:
+check-reset-x-selftest: $(DESIGN_PREREQUISITES)
 	@rm -rf $(CHECKS)/reset/selftest && mkdir -p $(CHECKS)/reset/selftest
-	@cp -r rtl $(CHECKS)/reset/selftest/
-	@patch -s -d $(CHECKS)/reset/selftest -p1 < tests/cases/reset/unreset_write_pointer.patch
+	@mkdir -p $(CHECKS)/reset/selftest/$(DESIGN_SOURCES)
+	@cp -r $(DESIGN_SOURCES)/rtl $(CHECKS)/reset/selftest/$(DESIGN_SOURCES)/
+	@patch -s -d $(CHECKS)/reset/selftest/$(DESIGN_SOURCES) -p1 < tests/cases/reset/unreset_write_pointer.patch
 	@printf '%s\n' $(addprefix $(CHECKS)/reset/selftest/,$(DESIGN_RTL)) $(RESET_XCHECK_MODELS) > $(CHECKS)/reset/selftest/rtl.f
 	@$(RESET_XCHECK) $(CHECKS)/reset/selftest/rtl.f > $(CHECKS)/reset/selftest/rtl.log 2>&1 || status=$$?; \
 	grep '^reset X check' $(CHECKS)/reset/selftest/rtl.log || true; \

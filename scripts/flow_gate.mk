@@ -28,7 +28,7 @@ endef
 
 flow-gate-tile:
 	@mkdir -p $(FLOW_GATE_CHECKS)
-	@$(call flow_gate_run,noc_tile,flow/noc_tile/config.mk,$(BUILD)/noc_tile,$(FLOW_GATE_PENDING)) > $(FLOW_GATE_CHECKS)/noc_tile.log 2>&1 || status=$$?; \
+	@$(call flow_gate_run,noc_tile,$(NOC_TILE_CONFIG),$(BUILD)/noc_tile,$(FLOW_GATE_PENDING)) > $(FLOW_GATE_CHECKS)/noc_tile.log 2>&1 || status=$$?; \
 	grep -e '^gate ' -e '^    ' -e '^flow gate ' $(FLOW_GATE_CHECKS)/noc_tile.log || true; \
 	grep -q '^flow gate noc_tile: PASS' $(FLOW_GATE_CHECKS)/noc_tile.log && [ -z "$$status" ]
 
@@ -74,7 +74,7 @@ flow-gate-selftest:
 	@rm -rf $(FLOW_GATE_CHECKS)/selftest && mkdir -p $(FLOW_GATE_CHECKS)/selftest
 	@baseline=$(FLOW_GATE_CHECKS)/selftest/unedited; \
 	$(call flow_gate_copy,$$baseline); \
-	( $(call flow_gate_run,noc_tile,flow/noc_tile/config.mk,$$baseline,$$baseline/pending) ) > $$baseline.log 2>&1 || true; \
+	( $(call flow_gate_run,noc_tile,$(NOC_TILE_CONFIG),$$baseline,$$baseline/pending) ) > $$baseline.log 2>&1 || true; \
 	passed=0; failed=0; \
 	for case in $(FLOW_GATE_CASES); do \
 	    folder=$(FLOW_GATE_CHECKS)/selftest/$$case; log=$$folder.log; \
@@ -85,7 +85,7 @@ flow-gate-selftest:
 	        echo "selftest $$case: FAIL, the edit did not apply (see $$folder.edit.log)"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    status=0; \
-	    ( $(call flow_gate_run,noc_tile,flow/noc_tile/config.mk,$$folder,$$folder/pending) ) > $$log 2>&1 || status=$$?; \
+	    ( $(call flow_gate_run,noc_tile,$(NOC_TILE_CONFIG),$$folder,$$folder/pending) ) > $$log 2>&1 || status=$$?; \
 	    verdict=""; first=1; \
 	    while IFS= read -r expected; do \
 	        [ -n "$$expected" ] || continue; \

@@ -180,7 +180,8 @@ HANDOFF_carnelian_noc := $(HANDOFF)
 # The commit is read once, when make starts. Files that the build itself rewrites (these tables, the layout
 # pictures and the sign-off record) do not make it dirty.
 COMMIT_GENERATED := ':!doc/pin_order' ':!runs/*.png' ':!runs/signoff.csv'
-COMMIT := $(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no -- . $(COMMIT_GENERATED) | grep -q . && echo -dirty)
+# A copy of the sources outside a checkout, such as the folder where release 1.0 is rebuilt, has no commit.
+COMMIT := $(if $(wildcard .git),$(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no -- . $(COMMIT_GENERATED) | grep -q . && echo -dirty),unversioned)
 
 PIN_ORDER_NETLIST_noc_tile = $(BUILD)/noc_tile/synth/noc_tile.v
 PIN_ORDER_NETLIST_carnelian_noc = $(BUILD)/carnelian_noc/synth/carnelian_noc.v

@@ -1,7 +1,7 @@
 # REVISION (0x10FE) against mutants of its value and of its decode
 # Each patch in tests/cases/revision_mutants changes one thing of the revision in cfg_decoder.sv: a bit of
 # REVISION_MAJOR or REVISION_MINOR, a bit of the decoded address, the read or write arm, or a tie cell's
-# outputs. Each is applied to a copy of rtl/ and the bench's configuration run must fail on it; the unpatched
+# outputs. Each is applied to a copy of the RTL and the bench's configuration run must fail on it; the unpatched
 # copy must pass it. A mutant that does not build is an error of the check, not a catch.
 
 .PHONY: revision-mutants
@@ -12,10 +12,10 @@ REVISION_MUTANTS := $(basename $(notdir $(wildcard tests/cases/revision_mutants/
 # first clock's period to every run, so this does too
 REVISION_MUTANTS_RUN ?= +test=config +period_ns=9.09
 REVISION_MUTANTS_TIMEOUT ?= 600
-REVISION_MUTANTS_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+REVISION_MUTANTS_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 REVISION_MUTANTS_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
-# $(1): the folder that holds the copy of rtl/; writes $(1)/bench.f, $(1)/build.log and $(1)/run.log and
+# $(1): the folder that holds the copy of the design's sources; writes $(1)/bench.f, $(1)/build.log and $(1)/run.log and
 # sets verdict to pass, fail (the run failed or hung) or build (the copy did not build). The bench's last
 # BENCH line is read, since the simulator may print its own lines after it.
 revision_mutants_run = \
@@ -29,11 +29,11 @@ revision_mutants_run = \
         then verdict=pass; else verdict=fail; fi; \
     fi
 
-revision-mutants:
+revision-mutants: $(DESIGN_PREREQUISITES)
 	@rm -rf $(REVISION_MUTANTS_DIR) && mkdir -p $(REVISION_MUTANTS_DIR)
 	@[ -n "$(REVISION_MUTANTS)" ] || { echo "revision mutants: FAIL, no patch in tests/cases/revision_mutants"; exit 1; }
 	@failed=0; caught=0; survived=0; broken=0; \
-	dir=$(REVISION_MUTANTS_DIR)/control; mkdir -p $$dir; cp -r rtl $$dir/; \
+	dir=$(REVISION_MUTANTS_DIR)/control; mkdir -p $$dir/$(DESIGN_SOURCES); cp -r $(DESIGN_SOURCES)/rtl $$dir/$(DESIGN_SOURCES)/; \
 	$(call revision_mutants_run,$$dir); \
 	case $$verdict in \
 	    pass) echo "revision control: passes";; \
@@ -41,8 +41,8 @@ revision-mutants:
 	    *) echo "revision control: FAIL, the unpatched RTL does not build (see $$dir/build.log)"; failed=1;; \
 	esac; \
 	for mutant in $(REVISION_MUTANTS); do \
-	    dir=$(REVISION_MUTANTS_DIR)/$$mutant; mkdir -p $$dir; cp -r rtl $$dir/; \
-	    if ! patch -s -d $$dir -p1 < tests/cases/revision_mutants/$$mutant.patch > $$dir/patch.log 2>&1; then \
+	    dir=$(REVISION_MUTANTS_DIR)/$$mutant; mkdir -p $$dir/$(DESIGN_SOURCES); cp -r $(DESIGN_SOURCES)/rtl $$dir/$(DESIGN_SOURCES)/; \
+	    if ! patch -s -d $$dir/$(DESIGN_SOURCES) -p1 < tests/cases/revision_mutants/$$mutant.patch > $$dir/patch.log 2>&1; then \
 	        echo "revision mutant $$mutant: ERROR, the patch does not apply (see $$dir/patch.log)"; \
 	        broken=$$((broken + 1)); continue; \
 	    fi; \

@@ -58,8 +58,8 @@ REVISION_TIES_FOLDED := $(BUILD)/revties
 
 check-revision-ties-folded:
 	@rm -rf $(REVISION_TIES_FOLDED) && mkdir -p $(REVISION_TIES_FOLDED)/rtl
-	@python3 tests/cases/revision_ties/fold_rtl.py rtl/cfg_decoder.sv $(REVISION_TIES_FOLDED)/rtl/cfg_decoder.sv
-	@$(SYNTH) carnelian_noc $(REVISION_TIES_FOLDED)/synth $(patsubst rtl/cfg_decoder.sv,$(REVISION_TIES_FOLDED)/rtl/cfg_decoder.sv,$(CARNELIAN_RTL)) \
+	@python3 tests/cases/revision_ties/fold_rtl.py $(REVISION_TIES_RTL) $(REVISION_TIES_FOLDED)/rtl/cfg_decoder.sv
+	@$(SYNTH) carnelian_noc $(REVISION_TIES_FOLDED)/synth $(patsubst $(REVISION_TIES_RTL),$(REVISION_TIES_FOLDED)/rtl/cfg_decoder.sv,$(CARNELIAN_RTL)) \
 	    > $(REVISION_TIES_FOLDED)/synth.log 2>&1 || (tail -20 $(REVISION_TIES_FOLDED)/synth.log; exit 1)
 	@status=0; $(call REVISION_TIES_CHECK,$(REVISION_TIES_RTL),$(REVISION_TIES_FOLDED)/synth/carnelian_noc.v) > $(REVISION_TIES_FOLDED)/check.log 2>&1 || status=$$?; \
 	cat $(REVISION_TIES_FOLDED)/check.log; \

@@ -102,7 +102,7 @@ spread = max(max(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for x, y in cells)
              for cells, (cx, cy) in zip(groups.values(), centres))
 reach = max(min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) for x, y in logic)
 # every group holds the planned cells and its tie cell
-plan = re.search(r"set ::spare_group_cells \{(.*?)\}", open("flow/eco/spares.tcl").read(), re.S).group(1).split()
+plan = re.search(r"set ::spare_group_cells \{(.*?)\}", open("eco/spares.tcl").read(), re.S).group(1).split()
 # a group far from every clock leaf may leave its flip-flop out
 full = sorted(plan + ["conb_1"])
 gates = sorted([cell for cell in plan if not cell.startswith("sdfxtp")] + ["conb_1"])

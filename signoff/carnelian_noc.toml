@@ -78,11 +78,3 @@ reason = "every register takes its write data from the lower 16 bits of the 32-b
 [power]
 sources.VDD = [["met5", 0.80, 45.44], ["met5", 2647.88, 45.44], ["met5", 0.80, 105.44], ["met5", 2647.88, 105.44], ["met5", 0.80, 165.44], ["met5", 2647.88, 165.44], ["met5", 0.80, 225.44], ["met5", 2647.88, 225.44], ["met5", 0.80, 285.44], ["met5", 2647.88, 285.44], ["met5", 0.80, 345.44], ["met5", 2647.88, 345.44], ["met5", 0.80, 405.44], ["met5", 2647.88, 405.44], ["met5", 0.80, 465.44], ["met5", 2647.88, 465.44], ["met5", 0.80, 525.44], ["met5", 2647.88, 525.44], ["met5", 0.80, 585.44], ["met5", 2647.88, 585.44], ["met5", 0.80, 645.44], ["met5", 2647.88, 645.44], ["met5", 0.80, 705.44], ["met5", 2647.88, 705.44], ["met5", 0.80, 765.44], ["met5", 2647.88, 765.44], ["met5", 0.80, 825.44], ["met5", 2647.88, 825.44], ["met5", 0.80, 885.44], ["met5", 2647.88, 885.44], ["met5", 0.80, 945.44], ["met5", 2647.88, 945.44], ["met5", 0.80, 1005.44], ["met5", 2647.88, 1005.44], ["met5", 0.80, 1065.44], ["met5", 2647.88, 1065.44], ["met5", 0.80, 1125.44], ["met5", 2647.88, 1125.44], ["met5", 0.80, 1185.44], ["met5", 2647.88, 1185.44], ["met5", 0.80, 1245.44], ["met5", 2647.88, 1245.44], ["met5", 0.80, 1305.44], ["met5", 2647.88, 1305.44], ["met5", 0.80, 1365.44], ["met5", 2647.88, 1365.44], ["met5", 0.80, 1425.44], ["met5", 2647.88, 1425.44], ["met5", 0.80, 1485.44], ["met5", 2647.88, 1485.44], ["met5", 0.80, 1545.44], ["met5", 2647.88, 1545.44], ["met5", 0.80, 1605.44], ["met5", 2647.88, 1605.44], ["met5", 0.80, 1665.44], ["met5", 2647.88, 1665.44], ["met5", 0.80, 1725.44], ["met5", 2647.88, 1725.44], ["met5", 0.80, 1785.44], ["met5", 2647.88, 1785.44], ["met5", 0.80, 1845.44], ["met5", 2647.88, 1845.44], ["met5", 0.80, 1905.44], ["met5", 2647.88, 1905.44], ["met5", 0.80, 1965.44], ["met5", 2647.88, 1965.44], ["met5", 0.80, 2025.44], ["met5", 2647.88, 2025.44], ["met5", 0.80, 2085.44], ["met5", 2647.88, 2085.44], ["met5", 0.80, 2145.44], ["met5", 2647.88, 2145.44], ["met5", 0.80, 2205.44], ["met5", 2647.88, 2205.44], ["met5", 0.80, 2265.44], ["met5", 2647.88, 2265.44], ["met5", 0.80, 2325.44], ["met5", 2647.88, 2325.44], ["met5", 0.80, 2385.44], ["met5", 2647.88, 2385.44]]
 sources.VSS = [["met5", 0.80, 15.44], ["met5", 2647.88, 15.44], ["met5", 0.80, 75.44], ["met5", 2647.88, 75.44], ["met5", 0.80, 135.44], ["met5", 2647.88, 135.44], ["met5", 0.80, 195.44], ["met5", 2647.88, 195.44], ["met5", 0.80, 255.44], ["met5", 2647.88, 255.44], ["met5", 0.80, 315.44], ["met5", 2647.88, 315.44], ["met5", 0.80, 375.44], ["met5", 2647.88, 375.44], ["met5", 0.80, 435.44], ["met5", 2647.88, 435.44], ["met5", 0.80, 495.44], ["met5", 2647.88, 495.44], ["met5", 0.80, 555.44], ["met5", 2647.88, 555.44], ["met5", 0.80, 615.44], ["met5", 2647.88, 615.44], ["met5", 0.80, 675.44], ["met5", 2647.88, 675.44], ["met5", 0.80, 735.44], ["met5", 2647.88, 735.44], ["met5", 0.80, 795.44], ["met5", 2647.88, 795.44], ["met5", 0.80, 855.44], ["met5", 2647.88, 855.44], ["met5", 0.80, 915.44], ["met5", 2647.88, 915.44], ["met5", 0.80, 975.44], ["met5", 2647.88, 975.44], ["met5", 0.80, 1035.44], ["met5", 2647.88, 1035.44], ["met5", 0.80, 1095.44], ["met5", 2647.88, 1095.44], ["met5", 0.80, 1155.44], ["met5", 2647.88, 1155.44], ["met5", 0.80, 1215.44], ["met5", 2647.88, 1215.44], ["met5", 0.80, 1275.44], ["met5", 2647.88, 1275.44], ["met5", 0.80, 1335.44], ["met5", 2647.88, 1335.44], ["met5", 0.80, 1395.44], ["met5", 2647.88, 1395.44], ["met5", 0.80, 1455.44], ["met5", 2647.88, 1455.44], ["met5", 0.80, 1515.44], ["met5", 2647.88, 1515.44], ["met5", 0.80, 1575.44], ["met5", 2647.88, 1575.44], ["met5", 0.80, 1635.44], ["met5", 2647.88, 1635.44], ["met5", 0.80, 1695.44], ["met5", 2647.88, 1695.44], ["met5", 0.80, 1755.44], ["met5", 2647.88, 1755.44], ["met5", 0.80, 1815.44], ["met5", 2647.88, 1815.44], ["met5", 0.80, 1875.44], ["met5", 2647.88, 1875.44], ["met5", 0.80, 1935.44], ["met5", 2647.88, 1935.44], ["met5", 0.80, 1995.44], ["met5", 2647.88, 1995.44], ["met5", 0.80, 2055.44], ["met5", 2647.88, 2055.44], ["met5", 0.80, 2115.44], ["met5", 2647.88, 2115.44], ["met5", 0.80, 2175.44], ["met5", 2647.88, 2175.44], ["met5", 0.80, 2235.44], ["met5", 2647.88, 2235.44], ["met5", 0.80, 2295.44], ["met5", 2647.88, 2295.44], ["met5", 0.80, 2355.44], ["met5", 2647.88, 2355.44]]
-
-# Release 1.1 is an ECO on the routed release 1.0 block: the revision register and spare groups are laid into
-# free sites, and every release 1.0 cell, pin and clock tree element keeps its place.
-[frozen]
-start = "build/release_1_0/build/carnelian_noc/final/carnelian_noc.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*_sdfxtp_1"]
-reason = "the spare flip-flops are added sinks of the clock tree, each on the nearest net_clk leaf; no buffer of the tree moves or changes"

@@ -115,10 +115,3 @@ reason = "read data is a 10-bit count or result code, and the upper six bits of 
 what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "write data is a 10-bit preload, and the upper six bits of the 16-bit bus are ignored"
-
-# Release 1.1 lays the tile out anew with its spare groups, because the ECO on the routed release 1.0 tile did
-# not route clean (run record Tile spares by ECO). Against release 1.0 it keeps its ports, pin shapes, pin order
-# and outline, which the block's ECO reads through the tile's abstract.
-[frozen]
-start = "build/release_1_0/build/noc_tile/final/noc_tile.def"
-keep = ["ports", "pins", "pin_order", "outline"]

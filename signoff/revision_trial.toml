@@ -1,7 +1,7 @@
 # Metal-only trial: revision 1.2 set on the release 1.1 block by moving tie connections alone. Only the frozen
 # and equivalence checks are run on it (make revision-trial); the trial is not released.
 include = "signoff/carnelian_noc.limits.toml"
-design = "design.json"
+design = "build/release_1_1/design.json"
 
 [files]
 synth = "build/revision_trial/synth/carnelian_noc.v"

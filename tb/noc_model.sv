@@ -44,10 +44,6 @@ package noc_model;
   localparam int STATUS_OFFSET = 1;
   localparam int PENDING_OFFSET = 2;
   localparam int BLOCK_PARAMS_ADDRESS = 'h10FF;
-  localparam int REVISION_ADDRESS = 'h10FE;
-  // release 1.1: [15:8] major, [7:0] minor
-  localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd1;
 
   typedef enum int {
     REG_UNMAPPED,
@@ -61,8 +57,7 @@ package noc_model;
     REG_LEVEL,
     REG_STATUS,
     REG_PENDING,
-    REG_BLOCK_PARAMS,
-    REG_REVISION
+    REG_BLOCK_PARAMS
   } register_kind_t;
 
   typedef struct {
@@ -124,8 +119,6 @@ package noc_model;
       endcase
     end else if (address == BLOCK_PARAMS_ADDRESS) begin
       r.kind = REG_BLOCK_PARAMS;
-    end else if (address == REVISION_ADDRESS) begin
-      r.kind = REG_REVISION;
     end
     return r;
   endfunction
@@ -676,7 +669,6 @@ package noc_model;
         REG_STATUS: return {31'd0, buffers[r.index].overflow};
         REG_PENDING: return 32'd0;
         REG_BLOCK_PARAMS: return 32'(LANES) | (32'(TILES) << 4);
-        REG_REVISION: return {16'd0, REVISION_MAJOR, REVISION_MINOR};
         default: return 32'd0;
       endcase
     endfunction
@@ -705,8 +697,7 @@ package noc_model;
           result = RESULT_OK;
           if (data[0]) buffer.overflow = 0;
         end
-        REG_INFLIGHT, REG_CREDIT, REG_INGRESS, REG_TILE_PARAMS, REG_LEVEL, REG_PENDING, REG_BLOCK_PARAMS,
-        REG_REVISION:
+        REG_INFLIGHT, REG_CREDIT, REG_INGRESS, REG_TILE_PARAMS, REG_LEVEL, REG_PENDING, REG_BLOCK_PARAMS:
           result = RESULT_READ_ONLY;
         default: result = RESULT_UNMAPPED;
       endcase

@@ -852,7 +852,6 @@ module noc_tb;
       check_read(buffer_address(b, PENDING_OFFSET));
     end
     check_read(BLOCK_PARAMS_ADDRESS);
-    check_read(REVISION_ADDRESS);
   endtask
 
   // counters and status of every tile and buffer, at rest
@@ -1118,7 +1117,6 @@ module noc_tb;
     hop_t first;
     hop_t last;
     logic [15:0] unmapped[$];
-    logic [31:0] revision_writes[3] = '{$urandom, 32'hFFFF_FFFF, 32'h0000_0000};
 
     // select codes that name no input on every lane, enabled, then disabled and stored as 0
     for (int t = 0; t < TILES; t++) begin
@@ -1203,25 +1201,6 @@ module noc_tb;
     end
     expect_write(BLOCK_PARAMS_ADDRESS, $urandom, RESULT_READ_ONLY);
 
-    // REVISION reads 1.1 against the model and against the release's own value, is refused a write of
-    // random data, of all ones and of all zeros, and reads the same after each. Every address one bit away
-    // from it, PARAMS among them, is read and written against the model, so a decode that moves or widens
-    // answers wrongly there.
-    check_read(REVISION_ADDRESS);
-    expect_read(REVISION_ADDRESS, 32'h0000_0101, "REVISION of release 1.1");
-    foreach (revision_writes[i]) begin
-      expect_write(REVISION_ADDRESS, revision_writes[i], RESULT_READ_ONLY);
-      check_read(REVISION_ADDRESS);
-    end
-    expect_read(REVISION_ADDRESS, 32'h0000_0101, "REVISION after writes");
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      logic [15:0] address = 16'(REVISION_ADDRESS) ^ (16'd1 << bit_index);
-      check_read(address);
-      check_write(address, $urandom);
-      check_read(address);
-    end
-    check_read(REVISION_ADDRESS);
-
     // unmapped addresses: every tile offset in one of the tiles, written or read, then the edges of every
     // tile, of the buffers and of the block, written and read
     for (int offset = 0; offset < 256; offset++) begin
@@ -1246,7 +1225,7 @@ module noc_tb;
     unmapped.push_back(16'h0400);
     unmapped.push_back(16'h0FFF);
     unmapped.push_back(16'h1080);
-    unmapped.push_back(16'h10FD);
+    unmapped.push_back(16'h10FE);
     unmapped.push_back(16'h1100);
     unmapped.push_back(16'h10F0);
     unmapped.push_back(16'h8000);

@@ -18,11 +18,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # at the slow corner. Wire values fitted to the sign-off did not close that gap (run record Wire RC against
 # the sign-off extraction).
 export SETUP_SLACK_MARGIN = 0.2
-# The sign-off's extraction read 17 pins at up to 1.61 ns against the 1.5 ns limit and one
-# output 8% over its capacitance limit where the flow had repaired to the limit itself, so
-# slews and loads are repaired with 10% to spare.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/noc_tile/size.tcl
@@ -44,10 +39,8 @@ export PRE_CTS_TCL = flow/noc_tile/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Inverters alone and clusters of 24 keep the insertion near the tile's 1.5 ns, which the
 # gated branches set. A slew aim of 0.175 ns at the slow corner keeps the routed tree
-# under 150 ps at the typical one, where 0.22 ns gave 170 ps. With the spares in, 0.175 ns
-# left a leaf of lane 0's gated branch at 154 to 156 ps, so the aim is 0.16 ns, at a cost of
-# about 0.2 ns of setup (run record Tile spares by ECO).
-export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 24 -max_slew 0.16 \
+# under 150 ps at the typical one, where 0.22 ns gave 170 ps.
+export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 24 -max_slew 0.175 \
     -buf_list {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 \
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 export NOC_TILE_SDC = $(SDC_FILE)

@@ -1,6 +1,3 @@
 # after global placement: scan chains by location, then the port buffers to their pins
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/../port_buffers.tcl
-
-# spare groups, legalised with the rest
-source [file dirname [info script]]/spare_plan.tcl

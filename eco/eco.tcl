@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
-source flow/eco/free_sites.tcl
+source eco/free_sites.tcl
 free_sites_init $fillers
 
 # the level's edit; it sets eco_new_cells and eco_touched_nets

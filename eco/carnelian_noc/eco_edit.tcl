@@ -4,18 +4,19 @@
 # of each response_data register, by that phase and the address decode:
 #   D = (phase[1] & address == 0x10FE) ? (write ? READ_ONLY : revision) : D of release 1.0
 # The old input, which arrives last, passes one a21o; the select and the answer are ready long before it.
-source flow/eco/spares.tcl
-source flow/eco/spare_targets.tcl
+source eco/spares.tcl
+source eco/spare_targets.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set library sky130_fd_sc_hd__
 
 # revision value, as the RTL sets it
-set rtl [read [set channel [open rtl/cfg_decoder.sv]]]
+set decoder $::env(ECO_DECODER_RTL)
+set rtl [read [set channel [open $decoder]]]
 close $channel
 if {![regexp {REVISION_MAJOR\s*=\s*8'd(\d+)} $rtl -> major] || ![regexp {REVISION_MINOR\s*=\s*8'd(\d+)} $rtl -> minor]} {
-    error "revision: no REVISION_MAJOR or REVISION_MINOR in rtl/cfg_decoder.sv"
+    error "revision: no REVISION_MAJOR or REVISION_MINOR in $decoder"
 }
 set revision [expr {($major << 8) | $minor}]
 set read_only 5

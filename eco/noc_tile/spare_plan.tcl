@@ -1,7 +1,7 @@
 # spare groups of the tile: a 4 x 5 grid over the core, and one group at the centre of the select registers,
 # of each ingress lane, of the configuration registers and of the in-flight counters
-source flow/eco/spares.tcl
-source flow/eco/spare_targets.tcl
+source eco/spares.tcl
+source eco/spare_targets.tcl
 
 set spare_targets [spare_grid 4 5]
 foreach {name patterns} {
