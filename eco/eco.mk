@@ -95,6 +95,7 @@ $(ECO_SOURCES)/patched.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 $(ECO_RTL) $(ECO_TB): $(ECO_SOURCES)/patched.stamp ;
 
 $(ECO_SOURCES)/design.json: design.json eco/design_list.py
+	mkdir -p $(@D)
 	$(PYTHON_EXE) eco/design_list.py $< $@ --sources $(ECO_SOURCES)
 
 $(ECO_SOURCES)/designs/noc_tile.json: designs/noc_tile.json eco/design_list.py
