@@ -257,6 +257,24 @@ that covers it with its present result.
      - The start check, and its self-test, which refuses a copy with one
        changed DEF coordinate and one with one changed resistance in the
        extraction (``make release-1.0-start-selftest``).
+   * - R-26
+     - Found by simulation after release 1.1, not in the review. With the
+       network out of reset and the port idle, a read raised in P2, the third
+       ``cfg_clk`` cycle of a minimum-length ``cfg_rst_n`` reset, and held is
+       never acknowledged: the port waits for ``cfg_req`` low while the
+       requester waits for ``cfg_ack``. Raised in P0 or P1 it does the same;
+       raised in P3 to P8 it is taken. The outcome turns on the port's first
+       synchronized reset cycle, which the pins do not show.
+     - serious when met
+     - The requester keeps ``cfg_req`` low while ``cfg_rst_n`` is low, as a
+       requester reset by ``cfg_rst_n`` does; the RTL is unchanged. The
+       interface specification gives the outcome of a request raised in each
+       cycle of the reset and at power-up, and what releases a waiting port
+       (Requests in a configuration reset).
+     - Testbench ``+test=reset_cfg``: a request raised in each cycle P0 to P8
+       of a minimum-length reset, checked against the documented outcome and
+       latency, and a requester keeping the rule in the five cycles after the
+       rise, acknowledged within 7 cycles. Result: passes at both levels.
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

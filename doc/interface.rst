@@ -417,12 +417,14 @@ while ``cfg_ack`` is high. The requester then lowers ``cfg_req`` and the port
 lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low. One request
 gives exactly one access and one acknowledge.
 
-The port does not take a request while the network side is in reset. A
-request that is high in every cycle of a ``cfg_rst_n`` reset is not taken; the
-port waits until ``cfg_req`` is seen low. A request that is low in any cycle of
-the reset and rises after ``cfg_rst_n`` has risen, even in the first cycle, is
-taken as soon as the port leaves reset (the reset synchronizer adds two
-``cfg_clk`` cycles).
+The port does not take a request while the network side is in reset. The
+requester keeps ``cfg_req`` low while ``cfg_rst_n`` is low, as a requester reset
+by ``cfg_rst_n`` does, and raises it only after it has seen ``cfg_rst_n`` high.
+With the network out of reset, such a requester gets ``cfg_ack`` within 7
+``cfg_clk`` cycles of raising ``cfg_req`` after the reset, at 50 MHz ``cfg_clk``
+and 110 MHz ``net_clk``, or within 10 when the synchronizers resolve late. A
+request raised while ``cfg_rst_n`` is low may wait for ever; the outcome of each
+cycle is given below (Requests in a configuration reset).
 
 For a read, ``cfg_rdata`` is the register's value with unused bits at 0. For a
 write, ``cfg_rdata`` is the result code below. No register is wider than 16
@@ -467,6 +469,107 @@ configuration inputs, so the pins carry one budget.
 A refused write leaves every register unchanged. A read of an unmapped address
 returns 0. An access returns ``0xFFFFFFFF`` only when ``net_rst_n`` met it; no
 register reads as ``0xFFFFFFFF``.
+
+Requests in a configuration reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port sees ``cfg_rst_n`` through a two-flop synchronizer. Cycles of
+``cfg_clk`` are counted here from P0, the cycle in which ``cfg_rst_n`` falls,
+each from one rising edge to the next. A reset of minimum length is low in P0
+to P7 and rises in P8. The port's state machine sees the reset at the rising
+edges that end P2 to P9, and makes its first step out of reset at the edge that
+ends P10. The port samples ``cfg_req`` at rising edges only, so a request raised
+anywhere in a cycle is first seen at the edge that ends it.
+
+If ``cfg_req`` is low at one or more of the edges at which the port sees the
+reset, the port leaves reset idle and takes a request that is high then. If
+``cfg_req`` is high at every one of them, the port treats it as a request held
+through the reset, which it may already have passed to the network side. It
+waits for ``cfg_req`` low without an acknowledge, so that no request is taken
+twice. Up to the edge that ends P1 the port takes a request as if there were no
+reset, because the synchronizer has not yet passed the reset on.
+
+The table gives the outcome of a request raised in each cycle of a reset of
+minimum length and held until ``cfg_ack`` rises, with the network out of reset
+and the port idle before the reset, at 50 MHz ``cfg_clk`` and 110 MHz
+``net_clk``, for any phase between the two clocks. The latency counts the
+cycles from the cycle in which ``cfg_req`` rises to the first cycle in which
+``cfg_ack`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - ``cfg_req`` rises in
+     - Outcome
+     - ``cfg_ack``
+     - Latency
+   * - P0
+     - Taken at the edge that ends P0, before the reset reaches the port, and
+       passed to the network side, which makes the access: a write takes
+       effect. The reset then reaches the port, which waits for ``cfg_req``
+       low.
+     - none while ``cfg_req`` is high
+     - none
+   * - P1
+     - Taken at the edge that ends P1 and passed on at the same edge as the
+       synchronized reset, so the network side may or may not make the access
+       (in RTL simulation it does not). The port then waits for ``cfg_req``
+       low.
+     - none while ``cfg_req`` is high
+     - none
+   * - P2
+     - Not taken. ``cfg_req`` is already high at the edge that ends P2, the
+       first at which the port sees the reset, so the port waits for
+       ``cfg_req`` low. No access is made.
+     - none while ``cfg_req`` is high
+     - none
+   * - P3 to P8
+     - Taken at the edge that ends P10, as the port leaves reset, since it saw
+       ``cfg_req`` low at the edge that ends P2. One access.
+     - high from P16
+     - 13 (P3) down to 8 (P8)
+   * - P9
+     - The first cycle in which a requester that samples ``cfg_rst_n`` at the
+       rising edge sees it high. Taken at the edge that ends P10.
+     - high from P16
+     - 7
+   * - P10 and later
+     - Taken at the edge that ends the cycle, as out of reset.
+     - high 6 cycles later
+     - 6
+
+A longer reset, low in P0 to P(M-1) and rising in PM, leaves P0 to P2 as in
+the table. A request raised in P3 to P(M+2) is then taken at the edge that ends
+P(M+2) and has ``cfg_ack`` high from P(M+8); one raised in P(M+1), the first
+cycle in which the requester sees ``cfg_rst_n`` high, waits 7 cycles; from
+P(M+2) on a request waits 6 cycles.
+
+A port that waits is released only by ``cfg_req`` low at a rising edge of
+``cfg_clk``, in the reset or after it. ``cfg_ack`` stays low, the port is idle
+at the next edge, and the next request is taken as usual, with ``cfg_ack`` 6
+cycles after it rises. Neither a network reset nor another configuration reset
+with ``cfg_req`` still high releases it.
+
+At power-up the port's state has no value, and the flip-flop that marks the
+port's first cycle in reset (``in_reset`` in ``cfg_port``) has no reset of its
+own. A request held high
+through the power-up reset is therefore taken or waits for ``cfg_req`` low, by
+the flip-flops' power-up values. In four-state simulation the port's state
+stays unknown until ``cfg_req`` is seen low, while ``cfg_ack`` is low; the port
+is then idle. The requester that keeps ``cfg_req`` low in the reset leaves the
+port idle in every case.
+
+Which row applies turns on the edge at which the port first sees the reset,
+which the pins do not show. The figures above are those of RTL simulation. In
+silicon a fall of ``cfg_rst_n`` close to the edge that ends P0 may be passed on
+a cycle late, which moves the rows P0 to P2 one cycle later, so that a request
+raised in P3 may also wait; a rise passed on a cycle late moves every
+acknowledge one cycle later. The synchronizers of the handshake and of the
+network side's copy of the configuration reset may likewise each resolve a
+cycle late. With the late rise these add at most 3 ``cfg_clk`` cycles to an
+acknowledge, so a requester that keeps the rule has ``cfg_ack`` within 10
+cycles.
 
 Address map
 ~~~~~~~~~~~
@@ -642,7 +745,9 @@ Configuration reset alone
 both sides of the port. A write that the network side had already received when
 the reset reached it takes effect; one that it had not received does not.
 Software reads the register back to learn which. Circuits and registers are
-kept.
+kept. A request raised while ``cfg_rst_n`` is low is taken or waits for
+``cfg_req`` low by the cycle in which it rises (Requests in a configuration
+reset).
 
 Resets together and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

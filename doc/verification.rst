@@ -216,10 +216,18 @@ Runs
      - Configuration reset started at 12 offsets of a write handshake while
        traffic runs. The register read back in the first cycle after the
        reset holds the old or the new value, the new one if the write was
-       acknowledged. Then a read request raised with the port idle in the
-       cycle of the pin's fall and in each of the two cycles after it, and
-       held high through the reset and 12 cycles more: it must not be
-       acknowledged, and the next request must be.
+       acknowledged. Then the outcomes of the interface specification
+       (Requests in a configuration reset), at 50 MHz ``cfg_clk`` and
+       110 MHz ``net_clk``: a read of ``0x0071`` raised with the port idle in
+       each cycle P0 to P8 of a minimum-length reset and held. Raised in P0
+       to P2 it must get no ``cfg_ack`` for 40 cycles, and once ``cfg_req``
+       has fallen the next read must have ``cfg_ack`` 6 cycles after it
+       rises. Raised in P3 to P8 it must have ``cfg_ack`` from P16. Then a
+       requester that keeps the rule raises a read in each of the five cycles
+       from the first in which it sees ``cfg_rst_n`` high (P9 to P13): each
+       must have ``cfg_ack`` within 7 cycles, in the cycle that the
+       specification gives. Every read value is compared with the model, and
+       ``cfg_ack`` must fall in the cycle after ``cfg_req`` falls.
    * - ``+test=reset_all``
      - All six resets overlapping in mid-traffic on the ten circuits of the
        network reset run at random offsets, six times, with the first access
@@ -244,7 +252,10 @@ when the runs were changed, and 15.5 s and 14.5 s in the release run, within
 the 40 s that the sign-off allows for them. With the ``REVISION`` checks in
 the config run they took 18.0 s at the block level and 18.1 s at the tile
 level, with both levels' source checks and a layout run sharing the machine;
-the config row below is from that run, the other rows from the release run.
+the config row below is from that run. With the configuration reset outcomes
+in the reset_cfg run (design review R-26) they took 11.6 s at the block level
+and 13.0 s at the tile level; the reset_cfg row is from that run, the other
+rows from the release run.
 Every caller of the configuration requester waits on one event that the
 requester raises after each access. A wait on each caller's own ticket made Verilator evaluate several
 hundred trigger expressions at every time step, and the runs then took 49 s.
@@ -281,9 +292,9 @@ hundred trigger expressions at every time step, and the runs then took 49 s.
      - 0.59 s
      - 0.60 s
    * - ``test=reset_cfg``
-     - 36 us
-     - 0.20 s
-     - 0.25 s
+     - 42 us
+     - 0.29 s
+     - 0.21 s
    * - ``test=reset_all``
      - 78 us
      - 0.66 s
