@@ -11,28 +11,25 @@ the clock and reset distribution. It is timed for 110 MHz at the slow corner
 Carnelian-NOC interface, and its floorplan, clocking and budgets are derived
 in the Carnelian-NOC specification.
 
-This document describes release 1.1, which adds the ``REVISION`` register and
-spare cells to release 1.0 (Revision register, Spare cells, Metal-only
-changes). The block of release 1.1 is release 1.0's routed block with those
-additions laid in by an ECO, and the tile was laid out anew from the same
-netlist with its spares; the pins, pin order, outline and supplies of both
-levels are those of release 1.0. The release 1.1 run was ``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of 9220c0a with an empty
-build folder, followed by ``make signoff-release`` at d77d3d9 on the same
-layouts (record Release 1.1). Figures in the sections on the revision, the
-spares, the metal-only trial and the block's clocks come from release 1.1.
-Figures elsewhere in this document come from the release 1.0 run (make signoff
-at a7b29ef from a clean checkout, and make signoff-release at 7a2a80e) unless
-another run is named; release 1.1's sign-off figures that replace them are in
-the record Release 1.1.
+This document describes the layouts of release 1.1, which adds the
+``REVISION`` register and spare cells to release 1.0 (Revision register, Spare
+cells, Metal-only changes). The block of release 1.1 is release 1.0's routed
+block with those additions laid in by an ECO, and the tile was laid out anew
+from the same netlist with its spares. The pins, pin order, outline and
+supplies of both levels are those of release 1.0. Release 1.1.1 delivers these
+layouts unchanged. It rebuilds them as an ECO from release 1.0's sources, with
+release 1.1's changes kept apart (Carnelian-NOC specification, Release 1.1),
+and its final DEFs and netlists are byte-identical to those of release 1.1.
+Every figure in this document comes from the release 1.1.1 run (record Release
+1.1.1) unless another run is named, and a figure of release 1.0 is given only
+as a comparison that says so.
 
-In release 1.0 the tile's layout was that of commit e0ed795, from the same
-netlist, and the block was laid out again. Its flow now estimates wires with values fitted to the
-sign-off's extraction and repairs slews with 15% and setup with 0.1 ns to
-spare, in place of 40% and 0.3 ns, and the tile keeps its own settings (run
-record Wire RC against the sign-off extraction). Figures that rest on the
-tile's abstract or on the SRAM's typical-only timing view are marked as
-estimates.
+The routed block that the ECO starts from was laid out in release 1.0 with wire
+values fitted to the sign-off's extraction, and its slews and setup were
+repaired with 15% and 0.1 ns to spare, in place of 40% and 0.3 ns (run record
+Wire RC against the sign-off extraction). The tile keeps the platform's wire
+values and its own margins. Figures that rest on the tile's abstract or on the
+SRAM's typical-only timing view are marked as estimates.
 
 Requirements of the block
 -------------------------
@@ -76,10 +73,11 @@ The testbench ran the cluster clocks at the period of ``net_clk`` and at 110,
 93, 75 and 52 MHz, and ``cfg_clk`` at 50 MHz. It pairs every input of each tile
 with every output lane and checks the words and the credit return of each
 pairing, and it takes the ``INFLIGHT`` count of every ``outer_y`` tx lane past
-127 and reads it exactly (verification plan, Runs). Its twelve runs took 15.5 s
-at the block level in the release run's bench check, within the 40 s that the
-sign-off allows. Cluster clocks faster than ``net_clk`` and ``cfg_clk`` below
-50 MHz were not tested (verification plan, Not tested).
+127 and reads it exactly (verification plan, Runs). Its twelve runs took 14.5 s
+at the block level in the bench check of the release 1.1.1 run's release bars,
+whose testbench holds the configuration reset checks, within the 40 s that the
+sign-off allows. Cluster clocks faster than ``net_clk`` and ``cfg_clk``
+below 50 MHz were not tested (verification plan, Not tested).
 
 Views
 -----
@@ -165,7 +163,7 @@ exceptions (run record Hand-off views of the tile and the block).
 The make target fails when a view is missing or empty, when a level's final
 netlist is not that of its routed database, or when the block was not laid out
 against the abstract of the present tile run. It then runs two checks, which
-both passed in the release run:
+both passed in the release 1.1.1 run:
 
 * The constraints load check reads each constraints file in OpenSTA with
   hand-off files alone: the netlist, its parasitics, the kit's cell Liberty,
@@ -187,17 +185,19 @@ and egress lane 1, with flat timing:
 
 * A path between registers must give flat timing's slack within 0.002 ns.
 * A path at a port may move by 1.05 times the largest skew that the clock check
-  gives for that mode and corner (0.496 ns for the block at the slow corner),
+  gives for that mode and corner (0.514 ns for the block at the slow corner),
   because its budget counts from another reference register (Block ports,
   below).
 * The tiles' models may read pessimistic, but no more than 0.010 ns optimistic.
 
-In the release run every register path of the netlist reading gave flat
-timing's slack to the picosecond, and the port paths moved by 0.102 ns at most
-(agent-link hold at the slow corner). With the tiles' models no register path
-read more than 0.001 ns optimistic. The shift constraints read pessimistic
-with the models (Estimates, below). Each of the three checks was also run on
-inputs that must fail it, and all 8 cases failed as expected.
+In the release 1.1.1 run every register path of the netlist reading gave flat
+timing's slack to the picosecond. Where the worst path was at a port, the
+figures differed by 0.058 ns at most (the block's setup at the slow corner,
++0.089 ns on a path to ``cluster_ne_in_ready[1]`` against flat timing's
++0.147 ns). With the tiles' models no register path read as much as 0.001 ns
+optimistic. The shift constraints read pessimistic with the models
+(Estimates, below). Each of the three checks was also run on inputs that must
+fail it, and all 8 cases failed as expected.
 
 Corners and modes
 ~~~~~~~~~~~~~~~~~
@@ -260,9 +260,9 @@ Estimates
   register of both its clocks. The bound of 9.09 ns that they put on paths
   between registers of different clocks then also reaches paths into and out
   of a tile that cross no clock, and those paths read 39 to 41 ns pessimistic
-  in shift. In the release run's hand-off timing the inner links gave setup
-  +4.259 ns with the models against +43.669 ns in flat timing at the slow
-  corner, and egress lane 1 gave +3.213 ns against +44.176 ns. This touches
+  in shift. In the release 1.1.1 run's hand-off timing the inner links gave
+  setup +4.277 ns with the models against +43.688 ns in flat timing at the slow
+  corner, and egress lane 1 gave +2.892 ns against +43.860 ns. This touches
   only estimates that read the models, the block's sign-off among them. Flat
   timing, which reads the tiles' netlists, times those paths exactly.
 * The block's power and IR drop are estimates. Each SRAM counts with the power
@@ -272,6 +272,18 @@ Estimates
 
 Budgets
 -------
+
+The port budgets are derived as in the Carnelian-NOC specification (Clocks and
+timing budgets), from the period, a setup uncertainty of 3% of the period and
+the outside budgets that each level's constraints set. The partition budgets
+inside the block are the specification's shares of the clock insertion, the
+skew, the ready path's block wire and the IR drop (Clocks and timing budgets,
+Power grid). None of these inputs has changed since release 1.0, and the
+constraints of both levels are release 1.0's, so the derivation on the
+delivered layouts gives every budget of release 1.0 again, unchanged to the
+picosecond. The layouts move only the clock arrivals from which the budgets
+count and the share of each budget that is used. These figures are given with
+each table below, with release 1.0's for comparison where they changed.
 
 Block ports
 ~~~~~~~~~~~
@@ -340,13 +352,19 @@ inputs. In ``shift`` every port has 10.0 ns outside and 0 ns at least, against
 clocks of 50 ns.
 
 The mean arrivals below are those of the block's own registers in the release
-run's sign-off of the block. The block's sign-off and the hand-off constraints
-count the port budgets from the block's own registers, each clock's from the
-register nearest its mean arrival. Flat timing picks the register among all
-registers of the clock, the tiles' included, so its port paths can read
-differently from the sign-off's and from those of the hand-off files. In the
-release run's hand-off timing they differed by 0.102 ns at most (agent-link
-hold at the slow corner), and the comparison allows for it (Views, above). The
+1.1.1 run's sign-off of the block. The block's sign-off and the hand-off
+constraints count the port budgets from the block's own registers, each
+clock's from the register nearest its mean arrival. Flat timing picks the
+register among all registers of the clock, the tiles' included, so its port
+paths can read differently from the sign-off's and from those of the hand-off
+files. In the release 1.1.1 run's hand-off timing with the tiles' netlists the
+worst figures at ports differed from flat timing's by 0.058 ns at most, and the
+comparison allows for such differences (Views, above). One path can differ by
+more. The path from ``u_tile_ne`` pin ``ingress_ready[1]`` to
+``cluster_ne_in_ready[1]`` reads +0.089 ns with the hand-off files and
++0.362 ns in flat timing at the slow corner (read as the paths of Flat
+timing, below), where its budget counts from a register inside ``u_tile_ne``,
+which ``cluster_ne_clk`` reaches later than the block's own registers. The
 last column gives the register from which the hand-off constraints of both
 modes count.
 
@@ -360,38 +378,45 @@ modes count.
      - Skew of the port registers, slow (ns)
      - Reference register of the hand-off constraints
    * - ``net_clk``
-     - 3.412
-     - 1.284
-     - 0.208 (4,099 registers)
-     - ``g_buffer[7].u_fifo.memory[7][3]``
+     - 3.420
+     - 1.288
+     - 0.224 (4,099 registers)
+     - ``g_buffer[7].u_fifo.memory[6][6]``
    * - ``cluster_nw_clk``
      - 1.701
      - 0.616
-     - 0.005
-     - ``g_buffer[0].u_fifo.u_wr_gray_sync.q[3]``
+     - 0.006
+     - ``g_buffer[0].u_fifo.rd_gray[3]``
    * - ``cluster_ne_clk``
-     - 1.672
-     - 0.632
+     - 1.669
+     - 0.633
      - 0.002
      - ``g_buffer[2].u_fifo.u_wr_gray_sync.first_stage[1]``
    * - ``cluster_se_clk``
-     - 1.784
-     - 0.631
+     - 1.782
+     - 0.630
      - 0.007
      - ``g_buffer[5].u_fifo.u_wr_gray_sync.first_stage[3]``
    * - ``cluster_sw_clk``
-     - 1.878
-     - 0.698
-     - 0.003
+     - 1.886
+     - 0.702
+     - 0.004
      - ``tile_cluster_rst_n[3]``
    * - ``cfg_clk``
-     - 0.537
+     - 0.538
      - 0.209
      - 0.004
-     - ``u_cfg_port.request_address[8]``
+     - ``u_cfg_port.cfg_rdata[5]``
 
-The worst port paths of the release run are as follows. The sign-off rows rest
-on the tile's abstract and are estimates.
+Against release 1.0 the mean arrivals moved by 0.008 ns at most (``net_clk``
+from 3.412 ns and ``cluster_sw_clk`` from 1.878 ns at the slow corner), and
+every port budget moves with its clock's mean arrival. The skew of the
+``net_clk`` port registers rose from 0.208 to 0.224 ns. The reference registers
+of ``net_clk``, ``cluster_nw_clk`` and ``cfg_clk`` are other registers than in
+release 1.0.
+
+The worst port paths of the release 1.1.1 run are as follows. The sign-off rows
+rest on the tile's abstract and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +426,8 @@ on the tile's abstract and are estimates.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - Agent links, flat timing
-     - +1.291, ``u_tile_ne/u_crossbar.g_output[2].lane_data[31]`` to
-       ``agent_ne_n_tx_data[95]``
+     - +0.844, ``u_tile_ne/u_crossbar.tx_valid[9]`` to
+       ``agent_ne_e_tx_valid[4]``
      - +0.126, ``agent_ne_n_rx_data[56]`` to
        ``u_tile_ne/u_crossbar.input_data[56]``
    * - Block inputs, sign-off (estimate)
@@ -411,8 +436,8 @@ on the tile's abstract and are estimates.
      - +0.053, ``scan_in[8]`` to the scan data pin of
        ``u_cfg_port.cfg_rdata[24]``
    * - Block outputs, sign-off (estimate)
-     - +0.300, ``g_buffer[0].u_fifo.rd_binary[3]`` to
-       ``cluster_nw_out_data[22]``
+     - +0.240, ``u_tile_ne`` pin ``ingress_ready[1]`` to
+       ``cluster_ne_in_ready[1]``
      - +0.242, ``u_cfg_port.cfg_rdata[20]`` to ``cfg_rdata[20]``
 
 Block clocks
@@ -421,7 +446,7 @@ Block clocks
 The specification budgets 2.0 ns for the trunk from ``net_clk`` to the tile
 clock pins and 1.5 ns for the tile's tree, at most 4.0 ns of insertion against
 a limit of 6.0 ns, 0.8 ns of skew across both levels and 0.3 ns within a tile
-(Carnelian-NOC specification, Clocks and timing budgets). The release 1.1
+(Carnelian-NOC specification, Clocks and timing budgets). The release 1.1.1
 run's clock check measured the following across the block and its four tiles
 at the slow corner. The last figure of each insertion range carries the late
 derate of 5%.
@@ -468,13 +493,16 @@ derate of 5%.
 The ``net_clk`` registers include the spare flip-flops (19 in each tile, 21 in
 the block), each on a leaf that clocks registers only. At the fast corner
 ``net_clk`` arrives from 1.128 to 1.307 ns (1.372 ns) with 0.179 ns of skew.
-One buffer at the end of the trunk drives the clock pins of all four tiles;
-in release 1.0's flat timing, whose trunk the ECO kept, its worst agent-link
-path at the slow corner switched it at 1.60 ns with the late derate, within
-the trunk's 2.0 ns share. The tile's tree takes 1.683 to 1.847 ns (1.939 ns
-with the late derate) in release 1.1, more than its 1.5 ns share, but the
-latest arrival with the late derate, 3.749 ns, is within the 4.0 ns budget.
-The limit of 6.0 ns and both skew limits are met.
+One buffer at the end of the trunk drives the clock pins of all four tiles.
+The ECO kept the trunk, and in the worst agent-link path of flat timing at the
+slow corner that buffer switches at 1.599 ns with the late derate, within the
+trunk's 2.0 ns share (release 1.0: 1.60 ns). The tile's tree takes 1.683 to
+1.847 ns (1.939 ns with the late derate), more than its 1.5 ns share (release
+1.0: 1.622 to 1.764 ns, 1.852 ns late), but the latest arrival with the late
+derate, 3.749 ns, is within the 4.0 ns budget. The limit of 6.0 ns and both
+skew limits are met. Against release 1.0 the latest arrival with the late
+derate rose from 3.731 ns, the skew across both levels from 0.472 ns and the
+skew within a tile from 0.142 ns.
 
 Block power grid, area and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,13 +512,13 @@ Block power grid, area and power
 
    * - Figure
      - Limit
-     - Release run, sign-off of the block
+     - Release 1.1.1 run, sign-off of the block
    * - Static IR drop, ``VDD``
      - 1.8%
-     - 1.449% (26.1 mV) at ``u_tile_sw``, (1092.96, 871.76) um (estimate)
+     - 1.466% (26.4 mV) at ``u_tile_sw``, (1092.96, 871.76) um (estimate)
    * - Static IR drop, ``VSS``
      - 1.8%
-     - 1.363% (24.5 mV) at ``u_tile_nw``, (1042.82, 1542.24) um (estimate)
+     - 1.379% (24.8 mV) at ``u_tile_nw``, (1042.82, 1542.24) um (estimate)
    * - Die
      - 7 mm2
      - 2,648.68 x 2,414.00 um, 6.394 mm2
@@ -499,13 +527,13 @@ Block power grid, area and power
      - 2,608.20 x 2,401.76 um
    * - Placed instances and standard-cell area, tiles' contents aside
      -
-     - 35,604, 383,305 um2
+     - 36,767, 391,478 um2
    * - Macros
      -
      - four tiles and eight SRAMs, 3,578,912 um2
    * - Utilization, routed
      -
-     - 64.0% of the core, macros counted
+     - 64.1% of the core, macros counted
 
 IR drop is given as a share of the 1.8 V supply, at the power of the workload
 below, with the grid fed at the ends of its met5 straps (Power connection,
@@ -520,11 +548,11 @@ a simulation without cell delays, so glitch power is left out.
      - Power (mW)
      - Source
    * - Block-level cells
-     - 79.6 (clock 17.2, sequential 24.0, combinational 38.3)
+     - 79.4 (clock 17.3, sequential 24.1, combinational 38.0)
      - the block's layout
    * - Four tiles
-     - 129.8
-     - 32.46 mW each, from the tile's own run (estimate)
+     - 131.7
+     - 32.92 mW each, from the tile's own run (estimate)
    * - Eight SRAMs, by their view
      - 48.8
      - 6.10 mW each from the typical view at the workload's activity, the
@@ -533,12 +561,12 @@ a simulation without cell delays, so glitch power is left out.
      - 48.0
      - 6.0 mW each (``power.macro_mw``) (estimate)
    * - Total
-     - 306.2
-     - about 170 mA at 1.8 V (estimate)
+     - 307.9
+     - about 171 mA at 1.8 V (estimate)
 
 The sign-off adds the 6.0 mW per SRAM of the specification's limits to the
 power that the SRAM's view gives, so the SRAMs may be counted twice. Without
-the added 48.0 mW the block draws 258.2 mW.
+the added 48.0 mW the block draws 259.9 mW.
 
 Tile
 ~~~~
@@ -600,44 +628,46 @@ tile's own frame.
      - 3.36
 
 ``ingress_ready`` is decoded from the FIFO pointers without a register, so it
-gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. In
-``shift`` every tile port has 30.0 ns outside and 0.2 ns at least.
+gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. The
+block's part of the eight ready paths, from the tile's output buffer to the
+block pin, takes 0.694 to 0.891 ns at the slow corner, read as the paths of
+Flat timing (below). In ``shift`` every tile port has 30.0 ns outside and
+0.2 ns at least.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budget or limit
-     - Release run
+     - Release 1.1.1 run
    * - Setup, ``func``, slow, sign-off
      - 0 ns
-     - +0.345 ns, ``g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
-       ``g_ingress[1].u_ingress.credit_count[9]``
+     - +0.277 ns, ``u_crossbar.inflight[12]`` to ``u_crossbar.rx_credit[15]``
    * - Hold, ``func``, fast, sign-off
      - 0 ns
-     - +0.144 ns, ``u_crossbar.g_output[1].lane_data[8]`` to the scan data
-       pin of ``u_crossbar.input_data[53]``
+     - +0.120 ns, ``u_crossbar.g_output[3].lane_data[10]`` to the scan data
+       pin of ``u_crossbar.input_data[585]``
    * - Flat timing of the tile alone
      - 0 ns
-     - setup +0.117 ns (slow), hold +0.143 ns (fast)
+     - setup +0.147 ns (slow), hold +0.129 ns (fast)
    * - ``net_clk`` insertion from the tile pin, slow
      - 1.5 ns
-     - 1.622 to 1.764 ns (1.852 ns late), clock check
+     - 1.683 to 1.847 ns (1.939 ns late), clock check
    * - ``net_clk`` skew within the tile, slow
      - 0.3 ns
-     - 0.142 ns, clock check
+     - 0.164 ns, clock check
    * - ``ingress_clk`` insertion and skew, slow
      - 0.3 ns of skew
-     - 0.887 to 0.921 ns (0.967 ns late), skew 0.034 ns, clock check
+     - 0.896 to 0.930 ns (0.977 ns late), skew 0.035 ns, clock check
    * - Mean arrival at the registers, slow
      -
-     - ``net_clk`` 1.686 ns, ``ingress_clk`` 0.908 ns, sign-off
+     - ``net_clk`` 1.778 ns, ``ingress_clk`` 0.921 ns, sign-off
    * - Static IR drop, ``VDD``
      - 1.2%
-     - 0.081% (1.45 mV) at ``input442``, (5.29, 639.20) um
+     - 0.073% (1.32 mV) at ``input442``, (6.67, 639.20) um
    * - Static IR drop, ``VSS``
      - 1.2%
-     - 0.052% (0.94 mV) at ``input641``, (180.32, 641.92) um
+     - 0.063% (1.14 mV) at ``input638``, (183.08, 641.92) um
    * - Die
      - 500.94 x 650.08 um, fixed
      - 500.94 x 650.08 um, 0.3257 mm2
@@ -646,19 +676,25 @@ gets the block's cluster budget of 4.1 ns and 0.9 ns of block wire. In
      - 491.74 x 639.20 um
    * - Cells
      -
-     - 23,571 placed, 211,543 um2
+     - 23,469 placed, 211,095 um2
    * - Utilization
      - 58% at the floorplan
-     - 69.0% routed
+     - 68.8% routed
    * - Power on the workload, typical corner
      -
-     - 32.46 mW (clock 5.70, sequential 13.18, combinational 13.58)
+     - 32.92 mW (clock 5.93, sequential 13.11, combinational 13.88)
 
 The tile's sign-off fed its grid at its five ``VDD`` and five ``VSS`` met4
 strap pins as ideal supplies. The block's IR drop reaches down to the tile's
-met4 straps, and the tile's own begins there, so the two add at worst to 1.53%
-on ``VDD`` and 1.41% on ``VSS`` against the 3% per rail that the specification
+met4 straps, and the tile's own begins there, so the two add at worst to 1.54%
+on ``VDD`` and 1.44% on ``VSS`` against the 3% per rail that the specification
 shares between the levels (1.2% tile, 1.8% block). Both figures are estimates.
+
+The tile's port budgets are those of release 1.0, and they count from the
+tile's mean arrivals. The new layout moved these from 1.686 to 1.778 ns for
+``net_clk`` and from 0.908 to 0.921 ns for ``ingress_clk`` at the slow corner,
+so counted from the tile's clock pins every port budget lies 0.092 ns
+(``net_clk``) or 0.013 ns (``ingress_clk``) later than in release 1.0.
 
 Pins
 ----
@@ -676,8 +712,8 @@ west end, so the offset is the pin's x in the block's frame with the origin at
 the die's south-west corner. East and west run from the north end, so the
 offset is 2,414.00 um less the pin's y.
 
-The summary below is read from the committed tables, which the release run
-wrote from the block's final DEF.
+The summary below is read from the committed tables, which the run of release
+1.1 wrote from the block's final DEF, the DEF that release 1.1.1 delivers.
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +934,7 @@ the last of their resets has ended on both sides. At power-up the clocks are
 started with ``scan_mode`` and ``scan_en`` at 0, and every reset is held low
 for its minimum time. The testbench held each reset for exactly its minimum
 time, alone, all six together and from random inputs, and all those runs
-passed in the release run's bench check.
+passed in the release 1.1.1 run's bench check.
 
 Around a network reset:
 
@@ -921,9 +957,17 @@ A cluster reset keeps the circuits, the ingress credit counters and the words
 in the stream buffers, and discards the words in the cluster's four FIFOs. A
 configuration reset keeps circuits and registers. A write that the network
 side had already received when the reset reached it takes effect, and software
-reads the register back to learn which. A request held high through every
-cycle of a configuration reset is not taken until ``cfg_req`` has been seen
-low. The Carnelian-NOC interface, section Resets, gives every case.
+reads the register back to learn which. The Carnelian-NOC interface, section
+Resets, gives every case.
+
+The configuration requester must keep ``cfg_req`` low while ``cfg_rst_n`` is
+low, as a requester reset by ``cfg_rst_n`` does, and raise it only after it has
+seen ``cfg_rst_n`` high. It then has ``cfg_ack`` within 7 ``cfg_clk`` cycles at
+50 MHz ``cfg_clk`` and 110 MHz ``net_clk`` with the network out of reset, or
+within 10 when the synchronizers resolve late. A request raised while
+``cfg_rst_n`` is low may never be acknowledged, and only ``cfg_req`` low
+releases the port (Carnelian-NOC interface, Requests in a configuration
+reset).
 
 Test
 ----
@@ -934,10 +978,11 @@ chains in the order ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``, ``u_tile_sw``
 and then through 1,302 block flip-flops each. Chain ``4+p`` runs through tile
 ``p``'s ingress chain and the 48 block flip-flops of its cluster's clock.
 Chain 8 holds the 76 ``cfg_clk`` flip-flops. The lengths below were measured
-by the scan shift simulation of the release run (``make check-scan-shift``),
-which shifted a marker through every chain of the routed netlists with the
-kit's cell models and no delays, every clock driven from one 50 ns clock, every
-reset high and ``scan_mode`` and ``scan_en`` at 1. All chains passed.
+by the scan shift simulation of the release 1.1.1 run (``make
+check-scan-shift``), which shifted a marker through every chain of the routed
+netlists with the kit's cell models and no delays, every clock driven from one
+50 ns clock, every reset high and ``scan_mode`` and ``scan_en`` at 1. All
+chains passed.
 
 .. list-table::
    :header-rows: 1
@@ -973,8 +1018,8 @@ while the chains shift, because with ``scan_mode`` at 1 the reset synchronizers
 pass their input straight through. ``scan_en`` forces every clock gate open.
 Each scan port has 10 ns outside the block against its chain's clock, and
 crossings between registers of different clocks are bounded to 9.09 ns as in
-``func``. Flat timing of ``shift`` in the release run gave setup +0.900 ns at
-the slow corner and hold +0.054 ns at the fast corner.
+``func``. Flat timing of ``shift`` in the release 1.1.1 run gave setup +0.871 ns
+at the slow corner and hold +0.055 ns at the fast corner.
 
 ``scan_en`` is constant in each mode's constraints (0 in ``func``, 1 in
 ``shift``), so neither the sign-off nor flat timing times its transitions. The
@@ -987,10 +1032,11 @@ Revision register
 -----------------
 
 ``REVISION`` (``0x10FE``, read-only) reads the block's revision as
-``[15:8]`` major and ``[7:0]`` minor, ``0x0101`` for release 1.1. A write to
-it returns ``READ_ONLY`` (5) and changes nothing. Software and production test
-should read it rather than infer the revision from the release. Before release
-1.1 the address was unmapped and read 0.
+``[15:8]`` major and ``[7:0]`` minor, ``0x0101`` for release 1.1 and for
+release 1.1.1, which delivers the same layout. A write to it returns
+``READ_ONLY`` (5) and changes nothing. Software and production test should read
+it rather than infer the revision from the release. Before release 1.1 the
+address was unmapped and read 0.
 
 Spare cells
 -----------
@@ -1055,8 +1101,8 @@ Flat timing
 ``make flat-timing`` times the block and its four tiles as one design, from the
 routed netlists of both levels, their parasitics from the kit's maximum-RC
 (slow) or minimum-RC (fast) rules, and the block's constraints of each mode.
-The figures below are those of the release run. Every session passed, with no
-negative slack and no failure line.
+The figures below are those of the release 1.1.1 run. Every session passed,
+with no negative slack and no failure line.
 
 .. list-table::
    :header-rows: 1
@@ -1070,46 +1116,46 @@ negative slack and no failure line.
      - Worst hold path
    * - ``func``
      - slow
-     - +0.117
-     - ``u_tile_se/g_ingress[1].u_ingress.u_fifo.rd_gray[0]`` to
-       ``u_tile_se/g_ingress[1].u_ingress.credit_count[9]``
+     - +0.147
+     - ``u_tile_sw/u_crossbar.inflight[37]`` to
+       ``u_tile_sw/u_crossbar.rx_credit[15]``
      - +0.305
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``func``
      - fast
-     - +3.209 (estimate)
+     - +3.210 (estimate)
      - ``g_buffer[4].u_buffer.u_sram.u_macro/dout1[30]`` to
        ``g_buffer[4].u_buffer.fifo_data[30]``
-     - +0.054
+     - +0.055
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - slow
-     - +0.900
+     - +0.871
      - ``u_tile_ne/ingress_reset_n`` to
        ``u_tile_ne/g_ingress[1].u_ingress.credit_count[9]``
      - +0.305
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - fast
-     - +6.820
-     - ``block_cluster_rst_n[0]`` to ``g_buffer[0].u_fifo.memory[9][10]``
-     - +0.054
+     - +6.779
+     - ``u_tile_ne/ingress_reset_n`` to
+       ``u_tile_ne/g_ingress[1].u_ingress.credit_count[9]``
+     - +0.055
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
 
 The script writes the worst slack of each session and the worst path through
-the agent links, the inner links and egress lane 1. The setup paths above are
-those of the hand-off timing of the same run, which reads the same netlists
-and parasitics and gave the same setup slacks. The hold paths were read with
-``report_checks -path_delay min`` in a session of flat timing's own script on
-the release run's files. The worst hold path of every session is the scan
-input of the configuration chain into a flip-flop of that chain, whose minimum
-input delay is 0 ns.
+the agent links, the inner links and egress lane 1, but not the worst path of
+the session. The paths above were read with ``report_checks`` for setup and
+hold in sessions of flat timing's own script on the release 1.1.1 run's files,
+which gave the script's worst slacks in every mode and corner. The worst hold
+path of every session is the scan input of the configuration chain into a
+flip-flop of that chain, whose minimum input delay is 0 ns.
 
 Not measured
 ------------
 
 * The IR drop in the chip's own grid and in its bumps or pads. No bump or pad
-  plan is known here, and the block's 1.45% ends at its met5 straps.
+  plan is known here, and the block's 1.47% ends at its met5 straps.
 * Dynamic IR drop and current density.
 * Power at the slow and fast corners, power in ``shift``, and glitch power.
   The SRAMs' power rests on their typical view and the 6 mW of the

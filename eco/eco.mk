@@ -177,7 +177,7 @@ BLOCK_GDS := carnelian_noc-eco-gds
 SIGNOFF_TILE := signoff/noc_tile_1_1.toml
 SIGNOFF_BLOCK := signoff/carnelian_noc_1_1.toml
 SIGNOFF_SCRIPTS += release-1.1-digests check-revision-ties spares-report
-ECO_CHECKS := release-1.0-start-selftest spares-report spares-report-selftest \
+ECO_CHECKS := release-1.1-digests release-1.0-start-selftest spares-report spares-report-selftest \
     check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants revision-trial
 REVISION_TIES_RTL := $(ECO_SOURCES)/rtl/cfg_decoder.sv
 

@@ -317,3 +317,25 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Metal-only revision trial
+   * - noc_tile, release 1.1.1 run, release 1.1's settings as an overlay on release 1.0's flow
+     - 2c9e484
+     - tile
+     - sign-off and release bars, passed; layout equal to release 1.1's
+     - +0.127
+     - 0.000
+     - +0.103
+     - not read
+     - 0
+     - 0.3257
+     - Release 1.1.1
+   * - carnelian_noc, release 1.1.1 run, ECO from the checkout's release 1.0
+     - 2c9e484
+     - block
+     - sign-off and release bars, passed; every script passed; layout equal to release 1.1's
+     - +0.142
+     - 0.000
+     - +0.057
+     - not read
+     - 0
+     - 6.394
+     - Release 1.1.1
