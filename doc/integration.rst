@@ -1145,9 +1145,11 @@ with no negative slack and no failure line.
 
 The script writes the worst slack of each session and the worst path through
 the agent links, the inner links and egress lane 1, but not the worst path of
-the session. The paths above were read with ``report_checks`` for setup and
-hold in sessions of flat timing's own script on the release 1.1.1 run's files,
-which gave the script's worst slacks in every mode and corner. The worst hold
+the session. The paths above, and the other paths of this document that are read
+as those of flat timing, were read with ``report_checks`` in sessions of flat
+timing's own script on the files of the release 1.1 run, whose layouts are
+those of release 1.1.1 by digest. The sessions gave the script's worst slacks
+of the release 1.1.1 run in every mode and corner. The worst hold
 path of every session is the scan input of the configuration chain into a
 flip-flop of that chain, whose minimum input delay is 0 ns.
 
