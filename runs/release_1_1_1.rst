@@ -143,10 +143,29 @@ tile level. Nothing is on the pending list.
 Release 1.0
 -----------
 
-``make release-1.0-signoff`` in the same clone at ea97ab8 runs release 1.0's
-own ``make signoff`` in ``build/release_1_0`` with the release 1.0
-configurations, which have no ``[frozen]`` table, and release 1.0's scripts.
-Its result is given in the README.
+``make release-1.0-signoff`` in the same clone at ea97ab8 ran release 1.0's
+own ``make signoff`` in ``build/release_1_0``, the checkout's copy without
+``eco/``, with the release 1.0 configurations, which have no ``[frozen]``
+table, in 42.2 minutes::
+
+   SIGNOFF PASS noc_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS carnelian_noc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check compared the figures with release 1.0's rows of
+runs/signoff.csv (from 7a2a80e) and passed. The lock check has nothing to
+compare in that folder, which has no copy of the locked limits beside it; the
+configurations include the same limits files. Every script passed: flat timing
+setup +0.117 ns and hold +0.054 ns, the clock check, the floorplan check, the
+scan shift simulation (5 and 9 chains), the reset checks and the hand-off views
+with their checks, self-tests and timing. The flow's final report of the block
+was written again in that run from the same routed database, and release
+1.0's starts still met their digests afterwards.
+
+An earlier ``make release-1.0-signoff`` in the development folder failed only
+its record check (block cell area 383,305 um2 against 391,478 recorded),
+because runs/signoff.csv then held release 1.1's figures under the release 1.0
+configurations' names. Release 1.1 now records under its own names, and the
+release 1.0 rows are release 1.0's again.
 
 Continuous integration
 ----------------------

@@ -56,7 +56,10 @@ Every sign-off figure equals release 1.1's except the testbench's run time. Its
 figures were committed as runs/signoff.csv in ea97ab8. The clone was brought to
 ea97ab8, whose testbench patch adds the configuration reset checks (7bf79fa),
 and `make signoff-release` gave SIGNOFF PASS at both levels on the same layouts
-(30 and 32 checks passed, the record check included). Release 1.1.1
+(30 and 32 checks passed, the record check included). `make
+release-1.0-signoff` then gave SIGNOFF PASS for release 1.0's `noc_tile` (28
+passed) and `carnelian_noc` (30 passed) in `build/release_1_0`, with the
+release 1.0 configurations, and every release 1.0 script passed. Release 1.1.1
 is released. The figures below come from that run (record Release 1.1.1)
 unless a row names another.
 
@@ -74,7 +77,7 @@ the tools and the step each runs in [tools/README.rst](tools/README.rst).
 | Revision | readable, metal-programmable | `REVISION` reads 0x0101; each bit on its own tie cell in the final netlist (check passes, fails on a folded synthesis); 13 of 13 revision mutants caught; revision 1.2 set by moving 2 tie connections, base layers unchanged, equal to the 1.2 RTL | 2c9e484, release 1.1.1 run (check-revision-ties); 7bf79fa, CI run (revision-mutants, revision-trial) |
 | Spare cells | groups near the logic at both levels | tile: 25 groups, 319 cells, 1.20% of cell area, every logic cell within 92 um of a group; block: 76 groups, 933 cells, 1.72%, within 254 um; 19 and 21 groups with a flip-flop | 2c9e484, release 1.1.1 run (spares-report) |
 | ECO on release 1.0 | release 1.0 cells, pins and tree kept; the ECO form of the requirements | block: frozen check passes (placement, clock tree, pins, pin order, outline, ports), goals of 0 cells removed, resized and moved met; cells added 1,144, nets rerouted 584; tile laid out anew, ports, pins, pin order and outline kept, its 18,184 synthesized cells those of release 1.0; RTL, testbench and flows of release 1.0 in the tree, release 1.1 in `eco/` | 2c9e484, release 1.1.1 run (frozen) |
-| Release 1.1 layouts | rebuilt unchanged | final DEFs and netlists of both levels equal release 1.1's release run (four SHA-256 digests); release 1.0's starts meet theirs (four digests, the extraction included) |  2c9e484, release 1.1.1 run (`make release-1.1-digests`, `make release-1.0-start`) |
+| Release 1.1 layouts | rebuilt unchanged | final DEFs and netlists of both levels equal release 1.1's release run (four SHA-256 digests); release 1.0's starts meet theirs (four digests, the extraction included) | 2c9e484, release 1.1.1 run (`make release-1.1-digests`, `make release-1.0-start`) |
 | Configuration reset | outcome of every cycle specified and tested | requests raised in P0 to P8 of a minimum-length reset: P0 to P2 wait for `cfg_req` low, P3 to P8 acknowledged in P16; a requester keeping the rule acknowledged within 7 cycles; a wrong expectation fails the run | ea97ab8, `make signoff-release` (bench, `reset_cfg`) |
 | Lane rate | 1000 words per 1000 cycles | 1000 (`FIGURE lane_rate_permille`) | ea97ab8, `make signoff-release` (bench) |
 | Hop latency | at most 3 cycles | 2 cycles (testbench assertion) | ea97ab8, `make signoff-release` (bench) |
