@@ -1092,8 +1092,8 @@ revision 1.2 on the release 1.1 layout: two bits moved, two nets were
 rerouted, no cell was added, removed, resized or moved, the sign-off's frozen
 check held the base layers, and its equivalence check proved the result equal
 to the RTL at 1.2 (record Metal-only revision trial). The RTL of the new
-revision changes ``REVISION_MAJOR`` or ``REVISION_MINOR`` in
-``rtl/cfg_decoder.sv`` alone.
+revision changes ``REVISION_MAJOR`` or ``REVISION_MINOR`` of the
+configuration decoder alone, in a patch of its own in ``eco/``.
 
 Flat timing
 -----------

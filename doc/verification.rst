@@ -38,6 +38,10 @@ their circuits on lanes counted from the last one. It consists of four files.
    * - ``rtl/noc_pkg.sv``
      - Taken from the RTL for ``LANES``.
 
+These are release 1.0's files. Release 1.1's testbench is the same with the
+testbench patch of ``eco/`` applied, in a copy under ``build/release_1_1``,
+and the runs below are those of release 1.1.
+
 Every input is driven a quarter period after the rising edge of its own clock
 and every output is sampled at three quarters of the period, so results do not
 depend on the order of events at an edge. Resets change at 0.3 of a period.
@@ -371,8 +375,8 @@ Revision mutants
 ``make revision-mutants`` (``scripts/revision_mutants.mk``) shows that the
 bench catches a wrong revision. Each patch in
 ``tests/cases/revision_mutants`` changes one thing of ``REVISION`` in
-``rtl/cfg_decoder.sv``, and is applied to a copy of ``rtl/`` under
-``build/checks/revision_mutants/``. The config run (``+test=config``) is
+release 1.1's ``cfg_decoder.sv``, and is applied to a copy of release 1.1's
+RTL under ``build/checks/revision_mutants/``. The config run (``+test=config``) is
 simulated on each copy with the project's four-state simulator
 (``$(SIMULATE)`` in ``tools/tools.mk``, with the kit's cell models for the tie
 cells) and must fail, and on an unpatched copy (the control) it must pass. The
