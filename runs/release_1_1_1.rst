@@ -180,7 +180,9 @@ cases), spare and revision tie checks with their self-tests, the 13 revision
 mutants and the metal-only trial. All passed. Its final DEFs and netlists
 met release 1.1's digests (checked on that run's build folder), and continuous
 integration now checks them itself (``release-1.1-digests`` among its checks,
-added after the timed run).
+added after that run). A second run, from a clean clone of de489dc with the
+machine otherwise idle, passed in 1,185 s (19.8 min), the digest check of
+release 1.1's layouts included.
 
 A run that failed
 -----------------
