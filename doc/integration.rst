@@ -943,18 +943,24 @@ Around a network reset:
   returning credits for it.
 * Agents hold ``valid`` and ``credit`` low while ``net_rst_n`` is low and for
   8 ``net_clk`` cycles after it rises. The block ignores ``rx_valid`` and
-  ``tx_credit`` during the reset and keeps ``rx_credit`` and ``tx_valid`` low.
+  ``tx_credit`` during the reset and keeps ``rx_credit`` and ``tx_valid`` low
+  from the fifth rising edge of ``net_clk`` after ``net_rst_n`` falls.
 * An agent source sends again only after software has set up a circuit and the
   agent's counter has been loaded with the destination's depth.
-* Clusters see ``in_ready`` and ``out_valid`` low. The words in the ingress and
-  egress FIFOs are discarded, ``cluster_<pos>_out_data`` is undefined while
-  ``out_valid`` is low, and a cluster sends again when ``in_ready`` rises.
-* The configuration port takes no request while the network side is in reset.
-  An access that meets the reset is acknowledged either normally or with
-  ``0xFFFFFFFF``, and the registers hold their reset values afterwards.
+* Clusters see ``in_ready`` and ``out_valid`` low within 4 ``net_clk`` cycles
+  and then 2 cycles of their own clock after ``net_rst_n`` falls. The words in
+  the ingress and egress FIFOs are discarded, and so is a word handed over in
+  that time. ``cluster_<pos>_out_data`` is undefined while ``out_valid`` is low,
+  and a cluster sends again when ``in_ready`` rises.
+* The configuration port takes no request once it sees the network side in
+  reset. A request that it had already taken is acknowledged before
+  ``net_rst_n`` rises, either normally or with ``0xFFFFFFFF``, and the registers
+  hold their reset values afterwards. A later request is taken after the reset
+  and takes effect.
 
 A cluster reset keeps the circuits, the ingress credit counters and the words
-in the stream buffers, and discards the words in the cluster's four FIFOs. A
+in the stream buffers, and discards the words in the cluster's four FIFOs, at
+most 8 of each ingress lane and 16 of each egress lane. A
 configuration reset keeps circuits and registers. A write that the network
 side had already received when the reset reached it takes effect, and software
 reads the register back to learn which. The Carnelian-NOC interface, section

@@ -41,9 +41,13 @@ Clocks and resets
 
 ``<pos>`` is one of ``nw``, ``ne``, ``se``, ``sw``. All clocks are asynchronous
 to each other. Every reset input is synchronized into its own domain at the top
-and acts synchronously. A reset pin must be held low for at least 8 cycles of
-every clock that it reaches (table below), and every clock that a reset reaches
-must run while it is low.
+and acts synchronously. A synchronizer passes a change on at the second rising
+edge of its clock after it, or at the third when it resolves late, and the cycle
+counts in this document take the second unless they say otherwise. A reset pin
+must be held low for at least 8 cycles of every clock that it reaches (table
+below), and every clock that a reset reaches must run while it is low. A cluster
+clock or ``cfg_clk`` may stop outside a reset that reaches it. The transfers of
+its domain then wait until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +151,8 @@ of the valid and ready ports and bits ``[32k+31:32k]`` of the data ports.
    * - ``cluster_<pos>_out_valid``
      - out
      - 2
-     - egress word offered
+     - egress word offered. The word and ``out_valid`` hold until the cluster
+       takes it or a reset discards it.
    * - ``cluster_<pos>_out_ready``
      - in
      - 2
@@ -347,10 +352,10 @@ input lane that it selects. A disabled output lane sends nothing. At most one
 enabled output lane selects a given input (writes that break this are refused).
 
 A word in an input register that no enabled output lane selects is an orphan.
-The tile drops it, returns its credit to the source in the usual way (two
-cycles later on the input's credit pin, or to the ingress lane's counter), and
-sets the sticky bit ``ERROR.orphan``. Writing an output lane's select therefore
-never loses a credit, whatever is in flight.
+The tile drops it, returns its credit to the source in the usual way (on the
+input's credit pin two cycles after the word was on the input's data pins, or to
+the ingress lane's counter), and sets the sticky bit ``ERROR.orphan``. Writing
+an output lane's select therefore never loses a credit, whatever is in flight.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -361,9 +366,10 @@ on that input's credit pin (or reaches the ingress lane's counter).
 
 Every output lane counts its words in flight: plus one for each word it sends,
 minus one for each credit it receives. ``INFLIGHT`` counts a word from the cycle
-after it has left the output register. A credit that arrives on a disabled
-output lane or on one with no words in flight is stray. It is dropped and sets
-the sticky bit ``ERROR.stray``.
+after the one in which it stands in the output register, and a credit from the
+cycle after the one in which the credit stands in its pin register. A credit
+that arrives on a disabled output lane or on one with no words in flight is
+stray. It is dropped and sets the sticky bit ``ERROR.stray``.
 
 Ingress lanes
 ~~~~~~~~~~~~~
@@ -412,10 +418,14 @@ Handshake
 ~~~~~~~~~
 
 The requester drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, raises
-``cfg_req`` and holds all four until ``cfg_ack`` rises. ``cfg_rdata`` is valid
-while ``cfg_ack`` is high. The requester then lowers ``cfg_req`` and the port
-lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low. One request
-gives exactly one access and one acknowledge.
+``cfg_req`` and holds all four until ``cfg_ack`` rises. At a ``cfg_clk`` slower
+than 50 MHz, with ``net_clk`` at 110 MHz, ``cfg_ack`` rises 4 to 6 cycles after
+the cycle in which ``cfg_req`` rises, or up to 2 cycles later when the
+synchronizers resolve late. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+The requester then lowers ``cfg_req`` and the port lowers ``cfg_ack`` at the
+first rising edge of ``cfg_clk`` at which it samples ``cfg_req`` low. A new
+request may start once ``cfg_ack`` is low. One request gives exactly one access
+and one acknowledge.
 
 The port does not take a request while the network side is in reset. The
 requester keeps ``cfg_req`` low while ``cfg_rst_n`` is low, as a requester reset
@@ -666,6 +676,13 @@ A write takes effect in the cycle after the tile has judged it, so a word or
 credit of that cycle sees the old value. Together with the busy rule and the
 orphan rule this cannot lose or invent a credit.
 
+A tile judges an access in the ``net_clk`` cycle that begins at the fourth
+rising edge of ``net_clk`` after the ``cfg_clk`` edge at which the port takes
+the request, or one cycle later when the synchronizer resolves late. A write to
+``STATUS`` clears in that cycle too. An error event falls in the cycle in which
+the orphan stands in its input register, the stray credit in its pin register,
+or the dropped word in the stream buffer's arrival register.
+
 Block registers
 ~~~~~~~~~~~~~~~
 
@@ -709,13 +726,16 @@ Network reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 ``net_rst_n`` clears every select, preload, counter, error bit and stream
-buffer, disables every circuit and discards every word in the network. The
-ingress and egress FIFOs are reset as units: while the network is in reset
-``in_ready`` is low and ``out_valid`` is low, and the words in the FIFOs are
-discarded. Agent ``rx_credit`` and ``tx_valid`` are low, and ``rx_valid`` and
-``tx_credit`` are ignored. Agent ``tx_data`` reads 0 from the reset until the
-lane's first word and otherwise holds the last word sent; ``cluster_<pos>_out_data``
-is undefined while ``out_valid`` is low.
+buffer, disables every circuit and discards every word in the network. Agent
+``rx_credit`` and ``tx_valid`` are low, and ``tx_data`` reads 0, from the fifth
+rising edge of ``net_clk`` after ``net_rst_n`` falls. ``tx_data`` then reads 0
+until the lane's first word, and at other times holds the last word sent.
+``rx_valid`` and ``tx_credit`` are ignored in the reset. The ingress and egress
+FIFOs are reset as units, and the words in them are discarded. ``in_ready`` and
+``out_valid`` are low within 4 ``net_clk`` cycles and then 2 cycles of the
+cluster clock after ``net_rst_n`` falls. A word that a cluster hands over in
+that time is discarded. ``cluster_<pos>_out_data`` is undefined while
+``out_valid`` is low.
 
 The chip's agents are reset with the same ``net_rst_n``. An agent source then
 clears its credit counter, and an agent sink empties its buffer without
@@ -724,30 +744,42 @@ returning credits for it. Both hold ``valid`` and ``credit`` low while
 source may send again only after software has set up a circuit and the agent's
 counter has been loaded with the destination's depth.
 
-A configuration access that meets a network reset is acknowledged either
-normally or with ``0xFFFFFFFF``. Either way the registers hold their reset
-values once the reset is over.
+The configuration port sees the reset from the second rising edge of ``cfg_clk``
+after the fourth rising edge of ``net_clk`` that follows the fall of
+``net_rst_n``. A request that the port has taken by that edge, and not yet
+acknowledged, meets the reset. ``cfg_ack`` rises before ``net_rst_n`` rises,
+with the normal result or ``0xFFFFFFFF``, and the registers hold their reset
+values once the reset is over. A request that the port has not taken by then
+waits. The port takes it at the third rising edge of ``cfg_clk`` after the
+network side leaves reset, which it does at the fourth rising edge of
+``net_clk`` after ``net_rst_n`` rises. The access takes effect, and ``cfg_ack``
+rises at the fifth rising edge of ``cfg_clk`` after the one that took it. At
+50 MHz ``cfg_clk`` and 110 MHz ``net_clk`` that is within 10 ``cfg_clk`` cycles
+of the rise of ``net_rst_n``, or 14 when the synchronizers resolve late.
 
 Cluster reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 ``cluster_<pos>_rst_n`` resets the cluster's two ingress FIFOs and two egress
-FIFOs as units. While it is low the cluster sees ``in_ready`` and ``out_valid``
-low. The words in those FIFOs are discarded, and so are the words that the
-stream buffer has read but not yet written into the FIFO; their credits were
-returned when they were read. The ingress credit counters, the circuits and the
-words in the stream buffers are kept, so a circuit resumes when the reset ends.
+FIFOs as units. ``in_ready`` and ``out_valid`` are low within 4 cycles of the
+cluster clock after ``cluster_<pos>_rst_n`` falls. The words in those FIFOs are
+discarded, and so are the words that the stream buffer has read but not yet
+written into the FIFO, whose credits were returned when they were read. These
+are at most 8 words of each ingress lane, the newest, and at most 16 of each
+egress lane, the oldest that the cluster has not taken. The words after them
+follow in order. The ingress credit counters, the circuits and the words in the
+stream buffers are kept, so a circuit resumes when the reset ends.
 
 Configuration reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_rst_n`` lowers ``cfg_ack`` and ``cfg_rdata`` and resets the handshake on
-both sides of the port. A write that the network side had already received when
-the reset reached it takes effect; one that it had not received does not.
-Software reads the register back to learn which. Circuits and registers are
-kept. A request raised while ``cfg_rst_n`` is low is taken or waits for
-``cfg_req`` low by the cycle in which it rises (Requests in a configuration
-reset).
+``cfg_rst_n`` resets the handshake on both sides of the port. ``cfg_ack`` and
+``cfg_rdata`` are low from the third rising edge of ``cfg_clk`` after
+``cfg_rst_n`` falls. A write that the network side had already received when the
+reset reached it takes effect; one that it had not received does not. Software
+reads the register back to learn which. Circuits and registers are kept. A
+request raised while ``cfg_rst_n`` is low is taken or waits for ``cfg_req`` low
+by the cycle in which it rises (Requests in a configuration reset).
 
 Resets together and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

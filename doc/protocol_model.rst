@@ -86,9 +86,10 @@ which access, if any, is raised on ``cfg_valid``.
    * - access request register
      - holds the access raised on ``cfg_valid``, judged in the next cycle
 
-Accesses are at least 2 cycles apart and ``BUSY`` is also returned when the lane
-forwards a word in the judging cycle. These two rules are not in the
-specification today (see Findings). The model has no stall and no bypass,
+Accesses are at least 2 cycles apart, as the Carnelian-NOC interface requires
+of ``cfg_valid`` (Tile ports), and ``BUSY`` is also returned when the lane
+forwards a word in the judging cycle (Tile registers, rule 3). Findings gives
+the failure that each rule prevents. The model has no stall and no bypass,
 because the specification states none.
 
 Properties
@@ -166,32 +167,26 @@ Figures from ``make model`` with 4 threads.
      - no error
 
 Generation, compilation and both runs take 8 s. ``make model-counterexamples``
-rebuilds each model with one rule as the specification reads today and fails
-unless every counterexample below is reported again.
+rebuilds each model with one of these rules taken out and fails unless every
+counterexample below is reported again.
 
 Findings
 --------
 
-BUSY misses a word forwarded in the judging cycle. Rule 3 of the ``SELECT``
-write compares ``INFLIGHT[o]`` before the write with 0. A word that the lane
-forwards in the judging cycle is not yet counted, and the write takes effect in
-the next cycle, so the lane is disabled or re-pointed with one word in flight.
-Its credit later arrives at a disabled lane and is dropped as stray, or is
-passed to the new input. The sentence in Tile registers that the orphan rule
-prevents a lost credit is therefore wrong. Rule 3 must read: the output lane is
-enabled, the new value differs from the old, and ``INFLIGHT[o]`` is not 0 or the
-lane forwards a word in the cycle in which the write is judged: ``BUSY``. The
-tile pipeline model passes with this rule.
+``BUSY`` must count a word forwarded in the judging cycle, as rule 3 of the
+``SELECT`` write in the Carnelian-NOC interface (Tile registers) does. A word
+that the lane forwards in that cycle is not yet in ``INFLIGHT``, and the write
+takes effect in the next cycle. A rule on ``INFLIGHT`` alone therefore disables
+or re-points the lane with one word in flight, whose credit later arrives at a
+disabled lane and is dropped as stray, or is passed to the new input (ce3).
 
-A counter load can overtake an orphan credit. When an ingress word is orphaned
-by a disable and the lane is enabled again one cycle later, the counter loads
-the preload while the orphan's credit is still in the input credit register, and
-the counter then counts it up past the preload. The specification does not limit
-how close two accesses to a tile may be. The block's configuration port keeps
-accesses far apart, but the tile ports allow ``cfg_valid`` in consecutive
-cycles. Tile ports must state that ``cfg_valid`` is never high in two
-consecutive cycles, and Ingress lanes must state that a load in the same cycle
-as a returned credit takes the preload alone. If a load were to add that credit,
+A counter load must not overtake an orphan credit. When an ingress word is
+orphaned by a disable and the lane is enabled again one cycle later, the counter
+loads the preload while the orphan's credit is still in the input credit
+register, and then counts that credit up past the preload (ce1, ce2). The
+interface rules this out by keeping the accesses to a tile 2 cycles apart
+(Tile ports), and a load in the same cycle as a returned credit takes the
+preload alone (Tile registers, rule 4). If a load were to add that credit,
 accesses would have to be 3 cycles apart (checked in the tile pipeline model).
 
 Counterexamples
@@ -239,27 +234,39 @@ access raised in cycle ``c`` is judged in cycle ``c+1`` and takes effect in cycl
 Decisions
 ---------
 
-The specification is silent on these points, and the models take them as
-follows.
+The models follow these rules as the Carnelian-NOC interface states them, and
+check the properties above under them.
 
-* Words in flight fall in the cycle in which the credit leaves the pin register
-  and is passed on, and the select of that cycle both routes the credit and
-  decides whether it is stray. Falling one cycle earlier, on arrival at the pin,
-  is also safe in the tile pipeline model, because the write takes effect a
-  cycle after it is judged. In the message model, where a write is applied at
-  once, the count must fall no earlier than the credit is passed on.
+* Words in flight fall in the cycle after the one in which the credit stands in
+  the pin register, and the select of that cycle both routes the credit and
+  decides whether it is stray (Credit return). Falling one cycle earlier, on
+  arrival at the pin, is also safe in the tile pipeline model, because the write
+  takes effect a cycle after it is judged. In the message model, where a write
+  is applied at once, the count must fall no earlier than the credit is passed
+  on.
 * A word that an ingress lane moves in the judging cycle uses the old select and
   lands in an input register that the new select reads, where it becomes an
-  orphan if the lane is no longer selected.
+  orphan if the lane is no longer selected (Tile registers).
 * A load of the ingress counter in the same cycle as a returned credit takes
-  the preload alone.
-* The input index of a disabled lane is never read, so it is left undefined
-  rather than stored as 0.
+  the preload alone (Tile registers, rule 4).
 * A write judged in one cycle is seen by an access judged in the next, so two
   ``SELECT`` writes on consecutive cycles cannot both take one input and no
   bypass is needed.
+
+The models depart from the interface in these points.
+
+* The tile pipeline model counts a word in flight from the cycle in which it
+  stands in the output register, a cycle before ``INFLIGHT`` does. Its
+  ``BUSY`` rule on that count and on the word forwarded in the judging cycle is
+  therefore the same as rule 3, which names the word in the output register
+  separately.
+* The input index of a disabled lane is left undefined, where a write with
+  ``enable`` 0 stores index 0 (Tile registers, rule 4). The models never read
+  it, and the stored 0 shows only in a read of ``SELECT``, which they leave
+  out.
 * A network reset clears every register, channel and buffer in one step, and
-  the agents start again with their counters at 0.
+  the agents start again with their counters at 0. In the interface the reset
+  reaches each part through its synchronizers over several cycles (Resets).
 
 Left out
 --------

@@ -37,8 +37,8 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tool
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# each counterexample is the model with one rule as the specification reads
-# today; the target fails unless every one of them still reports its error
+# each counterexample is the model with one of the interface's rules taken out;
+# the target fails unless every one of them still reports its error
 
 MODEL_COUNTEREXAMPLES := ce1 ce2 ce3
 

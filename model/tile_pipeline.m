@@ -13,7 +13,7 @@ const
   -- fewest cycles from one cfg_valid to the next
   ACCESS_GAP: 2;
 
-  -- false judges BUSY on INFLIGHT alone, as the write rules read today
+  -- false judges BUSY on INFLIGHT alone, without the word forwarded in the judging cycle
   BUSY_ON_FORWARD: true;
 
 type
