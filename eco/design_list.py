@@ -1,4 +1,4 @@
-"""Writes release 1.1's design list: release 1.0's, with its RTL and testbench taken from the patched copy."""
+"""Writes a release's design list: release 1.0's, with its RTL and testbench taken from the release's patched copy."""
 import argparse
 import json
 
@@ -6,7 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("output")
 parser.add_argument("--sources", required=True, help="folder that holds the patched rtl/ and tb/")
-parser.add_argument("--config", help="the level's flow settings for release 1.1")
+parser.add_argument("--config", help="the level's flow settings for the release")
 args = parser.parse_args()
 
 

@@ -1,7 +1,9 @@
-# Release 1.1 is an ECO on release 1.0, whose sources are those of this checkout. Release 1.0 is rebuilt from them
-# in a folder of its own, and its routed databases are the ECO's starts. Release 1.1's RTL and testbench are a
-# patched copy in the build folder, the tile is laid out anew with the settings of eco/noc_tile, and the block is
-# the ECO of eco/carnelian_noc on release 1.0's routed block.
+# Release 1.1 is an ECO on release 1.0, whose sources are those of this checkout, and release 1.2 is a metal-only
+# ECO on release 1.1's block. Release 1.0 is rebuilt from the sources in a folder of its own, and its routed
+# databases are the starts of release 1.1. The RTL and testbench of releases 1.1 and 1.2 are patched copies in the
+# build folder. Release 1.1's tile is laid out anew with the settings of eco/noc_tile and is release 1.2's tile
+# too. Release 1.1's block is the ECO of eco/carnelian_noc/eco_edit.tcl on release 1.0's routed block, made in a
+# flow variant of its own, and release 1.2's block is the ECO of eco/carnelian_noc/eco_edit_1_2.tcl on it.
 
 # release 1.0
 RELEASE_1_0 := $(BUILD)/release_1_0
@@ -73,38 +75,46 @@ release-1.0-start-selftest: release-1.0-start
 	$(call release_1_0_start_case,changed_def,$(RELEASE_1_0_BLOCK_DEF),RELEASE_1_0_CHANGED_DEF)
 	$(call release_1_0_start_case,changed_spef,$(RELEASE_1_0_BLOCK_SPEF),RELEASE_1_0_CHANGED_SPEF)
 
-# release 1.1's RTL and testbench: release 1.0's with the patches of eco/, in a copy that keeps the dates of
-# unchanged files
-ECO_SOURCES := $(BUILD)/release_1_1
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_STAGING := $(ECO_SOURCES)/staging
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(CARNELIAN_RTL))
-ECO_TB := $(patsubst tb/%,$(ECO_SOURCES)/tb/%,$(wildcard tb/*.sv))
+# RTL and testbench of releases 1.1 and 1.2: release 1.0's with the patches of eco/, each in a copy that keeps the
+# dates of unchanged files
+RELEASE_1_1_SOURCES := $(BUILD)/release_1_1
+RELEASE_1_1_PATCHES := eco/rtl.patch eco/tb.patch
+RELEASE_1_1_RTL := $(patsubst rtl/%,$(RELEASE_1_1_SOURCES)/rtl/%,$(CARNELIAN_RTL))
+RELEASE_1_2_SOURCES := $(BUILD)/release_1_2
+RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) eco/rtl_1_2.patch eco/tb_1_2.patch
+RELEASE_1_2_RTL := $(patsubst rtl/%,$(RELEASE_1_2_SOURCES)/rtl/%,$(CARNELIAN_RTL))
 
 .PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/design.json $(ECO_SOURCES)/designs/noc_tile.json $(ECO_RTL) $(ECO_TB)
+RELEASE_SOURCES := $(RELEASE_1_1_SOURCES) $(RELEASE_1_2_SOURCES)
+eco-sources: $(foreach release,$(RELEASE_SOURCES),$(release)/design.json $(release)/designs/noc_tile.json \
+    $(patsubst rtl/%,$(release)/rtl/%,$(CARNELIAN_RTL)) $(patsubst tb/%,$(release)/tb/%,$(wildcard tb/*.sv)))
 
-$(ECO_SOURCES)/patched.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_STAGING)
-	mkdir -p $(ECO_STAGING)
-	cp -r rtl tb $(ECO_STAGING)/
-	for patch in $(ECO_PATCHES); do patch -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_STAGING) -p1 < $$patch; done
-	rsync -rc --delete $(ECO_STAGING)/rtl $(ECO_STAGING)/tb $(ECO_SOURCES)/
+$(RELEASE_1_1_SOURCES)/patched.stamp: $(RELEASE_1_1_PATCHES)
+$(RELEASE_1_2_SOURCES)/patched.stamp: $(RELEASE_1_2_PATCHES)
+$(addsuffix /patched.stamp,$(RELEASE_SOURCES)): %/patched.stamp: $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $*/staging
+	mkdir -p $*/staging
+	cp -r rtl tb $*/staging/
+	for patch in $(if $(filter $(RELEASE_1_2_SOURCES),$*),$(RELEASE_1_2_PATCHES),$(RELEASE_1_1_PATCHES)); do \
+	    patch -s --fuzz=0 --no-backup-if-mismatch -d $*/staging -p1 < $$patch; \
+	done
+	rsync -rc --delete $*/staging/rtl $*/staging/tb $*/
 	touch $@
 
-$(ECO_RTL) $(ECO_TB): $(ECO_SOURCES)/patched.stamp ;
+$(RELEASE_1_1_RTL) $(patsubst tb/%,$(RELEASE_1_1_SOURCES)/tb/%,$(wildcard tb/*.sv)): $(RELEASE_1_1_SOURCES)/patched.stamp ;
+$(RELEASE_1_2_RTL) $(patsubst tb/%,$(RELEASE_1_2_SOURCES)/tb/%,$(wildcard tb/*.sv)): $(RELEASE_1_2_SOURCES)/patched.stamp ;
 
-$(ECO_SOURCES)/design.json: design.json eco/design_list.py
+$(addsuffix /design.json,$(RELEASE_SOURCES)): %/design.json: design.json eco/design_list.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) eco/design_list.py $< $@ --sources $(ECO_SOURCES)
+	$(PYTHON_EXE) eco/design_list.py $< $@ --sources $*
 
-$(ECO_SOURCES)/designs/noc_tile.json: designs/noc_tile.json eco/design_list.py
+$(addsuffix /designs/noc_tile.json,$(RELEASE_SOURCES)): %/designs/noc_tile.json: designs/noc_tile.json eco/design_list.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) eco/design_list.py $< $@ --sources $(ECO_SOURCES) --config $(NOC_TILE_CONFIG)
+	$(PYTHON_EXE) eco/design_list.py $< $@ --sources $* --config $(NOC_TILE_CONFIG)
 
-# the project's checks read release 1.1's design
-DESIGN_JSON := $(ECO_SOURCES)/design.json
-DESIGN_SOURCES := $(ECO_SOURCES)
+# the project's checks read release 1.2's design
+DESIGN_JSON := $(RELEASE_1_2_SOURCES)/design.json
+DESIGN_SOURCES := $(RELEASE_1_2_SOURCES)
 DESIGN_PREREQUISITES := eco-sources
 CI_START := release-1.0
 signoff-tile: release-1.0-start
@@ -118,17 +128,60 @@ $(NOC_TILE_STAMPS)/floorplan: eco/noc_tile/config.mk
 $(NOC_TILE_STAMPS)/place: eco/noc_tile/global_place_done.tcl eco/noc_tile/spare_plan.tcl eco/spares.tcl eco/spare_targets.tcl
 $(NOC_TILE_STAMPS)/cts: eco/noc_tile/tree.tcl eco/spares.tcl flow/port_buffers.tcl
 
-# the block: synthesis of the patched RTL, and the ECO on release 1.0's routed block with the present tile views
-CARNELIAN_RTL := $(ECO_RTL)
-$(CARNELIAN_NETLIST): $(ECO_RTL)
-
+# release 1.1's block: the ECO on release 1.0's routed block with the present tile views, in the flow variant
+# release_1_1, checked against the digests of its release run
+RELEASE_1_1_DIGESTS := eco/release_1_1.sha256
+RELEASE_1_1_BLOCK_FLOW = $(CARNELIAN_ROUTER_FLOW) FLOW_VARIANT=release_1_1
+RELEASE_1_1_BLOCK_RESULTS := $(CARNELIAN_BUILD)/results/sky130hd/carnelian_noc/release_1_1
+RELEASE_1_1_BLOCK_LOGS := $(CARNELIAN_BUILD)/logs/sky130hd/carnelian_noc/release_1_1
+RELEASE_1_1_BLOCK_REPORTS := $(CARNELIAN_BUILD)/reports/sky130hd/carnelian_noc/release_1_1
+RELEASE_1_1_BLOCK_DEF := $(RELEASE_1_1_BLOCK_RESULTS)/6_final.def
 CARNELIAN_STAMPS := $(CARNELIAN_BUILD)/stamps
-CARNELIAN_ECO_INPUTS := $(RELEASE_1_0_DIGESTS) eco/eco.tcl eco/free_sites.tcl eco/spares.tcl eco/spare_targets.tcl \
-    eco/carnelian_noc/eco_edit.tcl flow/carnelian_noc/padding.tcl $(ECO_SOURCES)/rtl/cfg_decoder.sv \
+RELEASE_1_1_ECO_INPUTS := $(RELEASE_1_0_DIGESTS) eco/eco.tcl eco/free_sites.tcl eco/spares.tcl eco/spare_targets.tcl \
+    eco/carnelian_noc/eco_edit.tcl flow/carnelian_noc/padding.tcl $(RELEASE_1_1_SOURCES)/rtl/cfg_decoder.sv \
     constraints/carnelian_noc.func.sdc flow/carnelian_noc/config.mk flow/wire_rc.tcl $(CARNELIAN_VIEWS)
-CARNELIAN_ECO = ECO_START=$(RELEASE_1_0_BLOCK_DEF) ECO_SDC=$(RELEASE_1_0_BLOCK_SDC) ECO_START_SPEF=$(RELEASE_1_0_BLOCK_SPEF) \
+RELEASE_1_1_ECO = ECO_START=$(RELEASE_1_0_BLOCK_DEF) ECO_SDC=$(RELEASE_1_0_BLOCK_SDC) ECO_START_SPEF=$(RELEASE_1_0_BLOCK_SPEF) \
     ECO_EDIT=eco/carnelian_noc/eco_edit.tcl ECO_PADDING=flow/carnelian_noc/padding.tcl \
-    ECO_DECODER_RTL=$(ECO_SOURCES)/rtl/cfg_decoder.sv \
+    ECO_DECODER_RTL=$(RELEASE_1_1_SOURCES)/rtl/cfg_decoder.sv \
+    $(RELEASE_1_1_BLOCK_FLOW) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(CARNELIAN_STAMPS)/eco_1_1: $(RELEASE_1_1_ECO_INPUTS)
+	mkdir -p $(@D)
+	cat $^ | cmp -s - $@ || { rm -f $(RELEASE_1_1_BLOCK_RESULTS)/6_1_fill.odb; cat $^ > $@; }
+	touch $@
+
+$(RELEASE_1_1_BLOCK_RESULTS)/6_1_fill.odb: $(CARNELIAN_STAMPS)/eco_1_1 | release-1.0-start
+	mkdir -p $(RELEASE_1_1_BLOCK_RESULTS) $(RELEASE_1_1_BLOCK_LOGS) $(RELEASE_1_1_BLOCK_REPORTS)
+	rm -f $(RELEASE_1_1_BLOCK_RESULTS)/6_final.* $(RELEASE_1_1_BLOCK_LOGS)/6_report.log
+	$(RELEASE_1_1_ECO) > $(CARNELIAN_BUILD)/eco_1_1.log 2>&1 || (tail -20 $(CARNELIAN_BUILD)/eco_1_1.log; exit 1)
+	grep '^router_violations 0$$' $(RELEASE_1_1_BLOCK_REPORTS)/eco.txt || (cat $(RELEASE_1_1_BLOCK_REPORTS)/eco.txt; exit 1)
+	cp $(RELEASE_1_0_BLOCK_SDC) $(RELEASE_1_1_BLOCK_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_1_0_BLOCK_SDC) $(RELEASE_1_1_BLOCK_RESULTS)/6_final.sdc
+
+$(RELEASE_1_1_BLOCK_LOGS)/6_report.log: $(RELEASE_1_1_BLOCK_RESULTS)/6_1_fill.odb
+	$(RELEASE_1_1_BLOCK_FLOW) do-6_report
+
+.PHONY: release-1.1 release-1.1-start release-1.1-digests
+release-1.1: noc_tile-final $(RELEASE_1_1_BLOCK_LOGS)/6_report.log
+
+# the start of release 1.2, as release 1.1's release run left it
+release-1.1-start: release-1.1
+	sha256sum --check --strict $(RELEASE_1_1_DIGESTS)
+
+# the layouts of release 1.1 as built, against the same digests
+release-1.1-digests:
+	sha256sum --check --strict $(RELEASE_1_1_DIGESTS)
+
+# the block: synthesis of release 1.2's RTL, and the metal-only ECO on release 1.1's block
+CARNELIAN_RTL := $(RELEASE_1_2_RTL)
+$(CARNELIAN_NETLIST): $(RELEASE_1_2_RTL)
+
+CARNELIAN_ECO_INPUTS := $(RELEASE_1_1_DIGESTS) eco/eco.tcl eco/free_sites.tcl eco/carnelian_noc/eco_edit_1_2.tcl \
+    flow/carnelian_noc/padding.tcl $(RELEASE_1_2_SOURCES)/rtl/cfg_decoder.sv constraints/carnelian_noc.func.sdc \
+    flow/carnelian_noc/config.mk flow/wire_rc.tcl $(CARNELIAN_VIEWS)
+CARNELIAN_ECO = ECO_START=$(RELEASE_1_1_BLOCK_DEF) ECO_SDC=$(RELEASE_1_0_BLOCK_SDC) \
+    ECO_EDIT=eco/carnelian_noc/eco_edit_1_2.tcl ECO_PADDING=flow/carnelian_noc/padding.tcl \
+    ECO_DECODER_RTL=$(RELEASE_1_2_SOURCES)/rtl/cfg_decoder.sv \
     $(CARNELIAN_ROUTER_FLOW) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(CARNELIAN_STAMPS)/eco: $(CARNELIAN_ECO_INPUTS)
@@ -136,7 +189,7 @@ $(CARNELIAN_STAMPS)/eco: $(CARNELIAN_ECO_INPUTS)
 	cat $^ | cmp -s - $@ || { rm -f $(CARNELIAN_RESULTS)/6_1_fill.odb; cat $^ > $@; }
 	touch $@
 
-$(CARNELIAN_RESULTS)/6_1_fill.odb: $(CARNELIAN_STAMPS)/eco | release-1.0-start
+$(CARNELIAN_RESULTS)/6_1_fill.odb: $(CARNELIAN_STAMPS)/eco | release-1.1-start
 	mkdir -p $(CARNELIAN_RESULTS) $(CARNELIAN_LOGS) $(CARNELIAN_REPORTS)
 	rm -f $(CARNELIAN_RESULTS)/6_final.* $(CARNELIAN_LOGS)/6_report.log
 	$(CARNELIAN_ECO) > $(CARNELIAN_BUILD)/eco.log 2>&1 || (tail -20 $(CARNELIAN_BUILD)/eco.log; exit 1)
@@ -166,20 +219,14 @@ carnelian_noc-eco-gds: carnelian_noc-eco-final $(CARNELIAN_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/noc_tile/pin_shapes.py $(CARNELIAN_RESULTS)/6_final.gds $(CARNELIAN_FINAL)/carnelian_noc.gds > $(CARNELIAN_BUILD)/pin_shapes.log 2>&1 || (tail -20 $(CARNELIAN_BUILD)/pin_shapes.log; exit 1)
 	tail -1 $(CARNELIAN_BUILD)/pin_shapes.log
 
-# the layouts of release 1.1, against the digests of its release run
-RELEASE_1_1_DIGESTS := eco/release_1_1.sha256
-.PHONY: release-1.1-digests
-release-1.1-digests:
-	sha256sum --check --strict $(RELEASE_1_1_DIGESTS)
-
 # what the project's targets build and judge
 BLOCK_GDS := carnelian_noc-eco-gds
-SIGNOFF_TILE := signoff/noc_tile_1_1.toml
-SIGNOFF_BLOCK := signoff/carnelian_noc_1_1.toml
+SIGNOFF_TILE := signoff/noc_tile_1_2.toml
+SIGNOFF_BLOCK := signoff/carnelian_noc_1_2.toml
 SIGNOFF_SCRIPTS += release-1.1-digests check-revision-ties spares-report
 ECO_CHECKS := release-1.1-digests release-1.0-start-selftest spares-report spares-report-selftest \
-    check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants revision-trial
-REVISION_TIES_RTL := $(ECO_SOURCES)/rtl/cfg_decoder.sv
+    check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants
+REVISION_TIES_RTL := $(RELEASE_1_2_SOURCES)/rtl/cfg_decoder.sv
 
 # the trial of the tile's spares on release 1.0's routed tile, kept with its record (the tile is laid out anew)
 NOC_TILE_ECO_TRIAL := $(BUILD)/noc_tile_eco_trial
@@ -193,16 +240,17 @@ noc_tile-eco-trial: release-1.0-start
 	cat $(NOC_TILE_ECO_TRIAL)/reports/sky130hd/noc_tile/base/eco.txt
 
 # Metal-only trial: revision 1.2 set on the 1.1 block by moving tie connections alone, judged by the sign-off's
-# frozen check (base layers) and equivalence with the RTL at 1.2. The trial is not released.
+# frozen check (base layers) and equivalence with the RTL of release 1.1 at revision 1.2. Release 1.2 makes the
+# same tie moves in its ECO, so the trial is no longer among the checks; it runs as before on release 1.1's block.
 REVISION_TRIAL := $(BUILD)/revision_trial
 REVISION_TRIAL_MAJOR := 1
 REVISION_TRIAL_MINOR := 2
-REVISION_TRIAL_RTL := $(patsubst $(ECO_SOURCES)/rtl/%,$(REVISION_TRIAL)/rtl/%,$(ECO_RTL))
+REVISION_TRIAL_RTL := $(patsubst $(RELEASE_1_1_SOURCES)/rtl/%,$(REVISION_TRIAL)/rtl/%,$(RELEASE_1_1_RTL))
 
 .PHONY: revision-trial
-$(REVISION_TRIAL)/rtl/cfg_decoder.sv: $(ECO_SOURCES)/rtl/cfg_decoder.sv
+$(REVISION_TRIAL)/rtl/cfg_decoder.sv: $(RELEASE_1_1_SOURCES)/rtl/cfg_decoder.sv
 	mkdir -p $(@D)
-	cp $(filter-out $<,$(ECO_RTL)) $(@D)/
+	cp $(filter-out $<,$(RELEASE_1_1_RTL)) $(@D)/
 	sed -e "s/REVISION_MAJOR = 8'd[0-9]*;/REVISION_MAJOR = 8'd$(REVISION_TRIAL_MAJOR);/" \
 	    -e "s/REVISION_MINOR = 8'd[0-9]*;/REVISION_MINOR = 8'd$(REVISION_TRIAL_MINOR);/" $< > $@
 	grep -q "REVISION_MINOR = 8'd$(REVISION_TRIAL_MINOR);" $@
@@ -210,9 +258,9 @@ $(REVISION_TRIAL)/rtl/cfg_decoder.sv: $(ECO_SOURCES)/rtl/cfg_decoder.sv
 $(REVISION_TRIAL)/synth/carnelian_noc.v: $(REVISION_TRIAL)/rtl/cfg_decoder.sv constraints/carnelian_noc.func.sdc $(SYNTH_SCRIPT)
 	$(SYNTH) carnelian_noc $(REVISION_TRIAL)/synth $(REVISION_TRIAL_RTL) > $(REVISION_TRIAL)/synth.log 2>&1 || (tail -20 $(REVISION_TRIAL)/synth.log; exit 1)
 
-$(REVISION_TRIAL)/carnelian_noc.def: $(CARNELIAN_FINAL)/carnelian_noc.def eco/revision_trial.tcl
+$(REVISION_TRIAL)/carnelian_noc.def: $(RELEASE_1_1_BLOCK_DEF) eco/revision_trial.tcl
 	mkdir -p $(@D)
-	TRIAL_START=$(CARNELIAN_FINAL)/carnelian_noc.def TRIAL_SDC=$(CARNELIAN_RESULTS)/6_final.sdc TRIAL_DIR=$(REVISION_TRIAL) \
+	TRIAL_START=$(RELEASE_1_1_BLOCK_DEF) TRIAL_SDC=$(RELEASE_1_1_BLOCK_RESULTS)/6_final.sdc TRIAL_DIR=$(REVISION_TRIAL) \
 	    TRIAL_MAJOR=$(REVISION_TRIAL_MAJOR) TRIAL_MINOR=$(REVISION_TRIAL_MINOR) \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/carnelian_noc/config.mk \
 	    WORK_HOME=$(REVISION_TRIAL)/work NUM_CORES=8 run RUN_SCRIPT=eco/revision_trial.tcl RUN_LOG_NAME_STEM=trial \

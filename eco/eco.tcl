@@ -160,10 +160,14 @@ set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
-# record
+# record; fill that an earlier ECO added comes back under its own name and is not counted
+set start_fill [dict create]
+foreach filler $fillers {
+    dict set start_fill [lindex $filler 0] 1
+}
 set added 0
 foreach inst [$block getInsts] {
-    if {[string match ECO_FILLER_* [$inst getName]]} {
+    if {[string match ECO_FILLER_* [$inst getName]] && ![dict exists $start_fill [$inst getName]]} {
         incr added
     }
 }

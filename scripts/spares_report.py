@@ -115,6 +115,18 @@ total = areas["cell"] + areas["spare"] + areas["patch"]
 print(f"spares: {len(groups)} groups, {counts['spare']} cells, {areas['spare']:.0f} um2 of {total:.0f} um2 of cells "
       f"({100 * areas['spare'] / total:.2f}%), cells within {spread:.1f} um of their group's centre, "
       f"every logic cell within {reach:.1f} um of a group's centre")
+# spares in use: a cell with an input off its group's tie-low net, or a connected output; a spare flip-flop's
+# clock is on a clock leaf from the start
+nets = text[text.index("\nNETS"):text.index("END NETS")]
+used = {}
+for match in re.finditer(r"^\s*- (\S+)(.*?);", nets, re.M | re.S):
+    net, body = match.groups()
+    for cell, pin in re.findall(r"\( (spare_\S+) (\S+) \)", body):
+        group = cell.split("_")[1]
+        if net != f"spare_{group}_low" and not cell.endswith("_tie") and pin != "CLK":
+            used.setdefault(group, set()).add(cell)
+in_use = sum(len(cells) for cells in used.values())
+print(f"spares in use: {in_use} cells" + "".join(f", {len(cells)} in group {group}" for group, cells in sorted(used.items())))
 print(f"spares picture: {counts['spare']} spare cells, {counts['patch']} revision cells, "
       f"{counts['cell']} other cells, {counts['macro']} macros in {arguments.png}")
 for fault in faults:

@@ -74,22 +74,23 @@ if count < 2:
     sys.exit(f"{source}: net {net} of bit 3 has no load")
 write("folded_literal", reference(net).sub("1'b0", text.replace(f"  wire {net};\n", "")))
 
-# shared: bit 2 reads the LO net of bit 1, and its own tie stays unloaded
+# shared: bit 2 reads the LO net of bit 3 (both are 0 at every revision so far), and its own tie stays unloaded
 net = pins(statement(netlist, tie(2)))["LO"]
-text = move_loads(netlist, net, pins(statement(netlist, tie(1)))["LO"], tie(2))
+text = move_loads(netlist, net, pins(statement(netlist, tie(3)))["LO"], tie(2))
 match = statement(text, tie(2))
 text = text[:match.start()] + match.group().replace(f".LO({pins(match)['LO']})", ".LO()") + text[match.end():]
 write("shared", text)
 
-# wrong output: the load of bit 0 moved from HI to LO, as a metal-only change to revision 1.0 would do
+# wrong output: the load of bit 0 moved to the tie's other output, as a metal-only change of that bit would do
 match = statement(netlist, tie(0))
 ties = pins(match)
 body = match.group().replace(f".HI({ties['HI']})", ".HI(@)").replace(f".LO({ties['LO']})", f".LO({ties['HI']})")
 body = body.replace(".HI(@)", f".HI({ties['LO']})")
 write("wrong_output", netlist[:match.start()] + body + netlist[match.end():])
-revised, count = re.subn(r"(REVISION_MINOR\s*=\s*)8'd1;", r"\g<1>8'd0;", open(rtl).read())
+revised, count = re.subn(r"(REVISION_MINOR\s*=\s*8'd)(\d+);", lambda value: f"{value.group(1)}{int(value.group(2)) ^ 1};",
+                         open(rtl).read())
 if count != 1:
-    sys.exit(f"{rtl}: REVISION_MINOR is not 8'd1")
+    sys.exit(f"{rtl}: no decimal REVISION_MINOR")
 open(f"{folder}/wrong_output.rtl.sv", "w").write(revised)
 
 # renamed: the tie of bit 5 made again under a name of the layout flow's
