@@ -219,12 +219,18 @@ carnelian_noc-eco-gds: carnelian_noc-eco-final $(CARNELIAN_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/noc_tile/pin_shapes.py $(CARNELIAN_RESULTS)/6_final.gds $(CARNELIAN_FINAL)/carnelian_noc.gds > $(CARNELIAN_BUILD)/pin_shapes.log 2>&1 || (tail -20 $(CARNELIAN_BUILD)/pin_shapes.log; exit 1)
 	tail -1 $(CARNELIAN_BUILD)/pin_shapes.log
 
+# the layouts of release 1.2, against the digests of its release run
+RELEASE_1_2_DIGESTS := eco/release_1_2.sha256
+.PHONY: release-1.2-digests
+release-1.2-digests:
+	sha256sum --check --strict $(RELEASE_1_2_DIGESTS)
+
 # what the project's targets build and judge
 BLOCK_GDS := carnelian_noc-eco-gds
 SIGNOFF_TILE := signoff/noc_tile_1_2.toml
 SIGNOFF_BLOCK := signoff/carnelian_noc_1_2.toml
-SIGNOFF_SCRIPTS += release-1.1-digests check-revision-ties spares-report
-ECO_CHECKS := release-1.1-digests release-1.0-start-selftest spares-report spares-report-selftest \
+SIGNOFF_SCRIPTS += release-1.1-digests release-1.2-digests check-revision-ties spares-report
+ECO_CHECKS := release-1.1-digests release-1.2-digests release-1.0-start-selftest spares-report spares-report-selftest \
     check-revision-ties check-revision-ties-selftest check-revision-ties-folded revision-mutants
 REVISION_TIES_RTL := $(RELEASE_1_2_SOURCES)/rtl/cfg_decoder.sv
 

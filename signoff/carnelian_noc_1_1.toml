@@ -1,3 +1,5 @@
+# Release 1.1's sign-off, as make signoff ran it at commit e3eba07. This checkout signs off release 1.2, whose
+# layouts stand at the paths below, so run this configuration in a checkout of that commit.
 include = "signoff/carnelian_noc.limits.toml"
 design = "build/release_1_1/design.json"
 
