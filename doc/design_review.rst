@@ -266,15 +266,20 @@ that covers it with its present result.
        raised in P3 to P8 it is taken. The outcome turns on the port's first
        synchronized reset cycle, which the pins do not show.
      - serious when met
-     - The requester keeps ``cfg_req`` low while ``cfg_rst_n`` is low, as a
-       requester reset by ``cfg_rst_n`` does; the RTL is unchanged. The
-       interface specification gives the outcome of a request raised in each
-       cycle of the reset and at power-up, and what releases a waiting port
-       (Requests in a configuration reset).
-     - Testbench ``+test=reset_cfg``: a request raised in each cycle P0 to P8
-       of a minimum-length reset, checked against the documented outcome and
-       latency, and a requester keeping the rule in the five cycles after the
-       rise, acknowledged within 7 cycles. Result: passes at both levels.
+     - The port answers a request held through the reset once, at its first
+       step out of reset (``cfg_ack`` high in P11 at the minimum length), with
+       ``0xFFFFFFFF``, and never takes it again. The same holds for a request
+       held through the power-up reset. Release 1.2 makes the repair on the
+       released block by a metal-only ECO with the spare group beside the port
+       (Carnelian-NOC specification, Release 1.2). The interface specification
+       gives the outcome of each cycle (Requests in a configuration reset).
+     - Testbench ``+test=reset_cfg``: a write held through the power-up reset;
+       reads raised in each cycle P0 to P8 of a minimum-length reset, checked
+       against the documented outcome and latency; writes held from P0 to P2
+       alone, with a second configuration reset and with a network reset, each
+       answered once; and a requester that raises ``cfg_req`` in the five
+       cycles after the rise, acknowledged within 7 cycles. Result: passes at
+       both levels (run record Release 1.2).
 
 Checked and found sound in the review: the hop latency of two cycles, the
 credit round trip of about 22 cycles against a preload of 512, the SRAM's port

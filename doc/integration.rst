@@ -966,14 +966,16 @@ side had already received when the reset reached it takes effect, and software
 reads the register back to learn which. The Carnelian-NOC interface, section
 Resets, gives every case.
 
-The configuration requester must keep ``cfg_req`` low while ``cfg_rst_n`` is
-low, as a requester reset by ``cfg_rst_n`` does, and raise it only after it has
-seen ``cfg_rst_n`` high. It then has ``cfg_ack`` within 7 ``cfg_clk`` cycles at
-50 MHz ``cfg_clk`` and 110 MHz ``net_clk`` with the network out of reset, or
-within 10 when the synchronizers resolve late. A request raised while
-``cfg_rst_n`` is low may never be acknowledged, and only ``cfg_req`` low
-releases the port (Carnelian-NOC interface, Requests in a configuration
-reset).
+A configuration requester that raises ``cfg_req`` only after it has seen
+``cfg_rst_n`` high, as a requester reset by ``cfg_rst_n`` does, has ``cfg_ack``
+within 7 ``cfg_clk`` cycles at 50 MHz ``cfg_clk`` and 110 MHz ``net_clk`` with
+the network out of reset, or within 10 when the synchronizers resolve late. A
+request raised while ``cfg_rst_n`` is low is acknowledged once after the
+reset. If the port held it through the reset, the answer is ``0xFFFFFFFF`` and
+software reads the register back to learn whether a write took effect. A
+requester lowers ``cfg_req`` once it has seen ``cfg_ack`` high, which can be a
+single cycle when another configuration reset follows (Carnelian-NOC
+interface, Requests in a configuration reset).
 
 Test
 ----

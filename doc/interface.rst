@@ -427,14 +427,13 @@ first rising edge of ``cfg_clk`` at which it samples ``cfg_req`` low. A new
 request may start once ``cfg_ack`` is low. One request gives exactly one access
 and one acknowledge.
 
-The port does not take a request while the network side is in reset. The
-requester keeps ``cfg_req`` low while ``cfg_rst_n`` is low, as a requester reset
-by ``cfg_rst_n`` does, and raises it only after it has seen ``cfg_rst_n`` high.
-With the network out of reset, such a requester gets ``cfg_ack`` within 7
-``cfg_clk`` cycles of raising ``cfg_req`` after the reset, at 50 MHz ``cfg_clk``
-and 110 MHz ``net_clk``, or within 10 when the synchronizers resolve late. A
-request raised while ``cfg_rst_n`` is low may wait for ever; the outcome of each
-cycle is given below (Requests in a configuration reset).
+The port does not take a request while the network side is in reset. A
+requester that raises ``cfg_req`` only after it has seen ``cfg_rst_n`` high, as
+a requester reset by ``cfg_rst_n`` does, gets ``cfg_ack`` within 7 ``cfg_clk``
+cycles with the network out of reset, at 50 MHz ``cfg_clk`` and 110 MHz
+``net_clk``, or within 10 when the synchronizers resolve late. A request raised
+while ``cfg_rst_n`` is low is also acknowledged once, after the reset; the
+outcome of each cycle is given below (Requests in a configuration reset).
 
 For a read, ``cfg_rdata`` is the register's value with unused bits at 0. For a
 write, ``cfg_rdata`` is the result code below. No register is wider than 16
@@ -474,11 +473,13 @@ configuration inputs, so the pins carry one budget.
      - refused: no register at the address
    * - ``0xFFFFFFFF``
      - ``ABORTED``
-     - a network reset met the access (reads and writes)
+     - a network reset met the access, or the request was held through a
+       configuration reset (reads and writes)
 
 A refused write leaves every register unchanged. A read of an unmapped address
-returns 0. An access returns ``0xFFFFFFFF`` only when ``net_rst_n`` met it; no
-register reads as ``0xFFFFFFFF``.
+returns 0. A request returns ``0xFFFFFFFF`` only when ``net_rst_n`` met its
+access or the request was held through a configuration reset (Requests in a
+configuration reset); no register reads as ``0xFFFFFFFF``.
 
 Requests in a configuration reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,9 +496,12 @@ If ``cfg_req`` is low at one or more of the edges at which the port sees the
 reset, the port leaves reset idle and takes a request that is high then. If
 ``cfg_req`` is high at every one of them, the port treats it as a request held
 through the reset, which it may already have passed to the network side. It
-waits for ``cfg_req`` low without an acknowledge, so that no request is taken
-twice. Up to the edge that ends P1 the port takes a request as if there were no
-reset, because the synchronizer has not yet passed the reset on.
+answers it once, at its first step out of reset, with ``cfg_ack`` high and
+``cfg_rdata`` at ``0xFFFFFFFF`` (``ABORTED``), because it cannot tell whether
+the access was made, and never takes it again. The requester then lowers
+``cfg_req`` as after any acknowledge. Up to the edge that ends P1 the port
+takes a request as if there were no reset, because the synchronizer has not
+yet passed the reset on.
 
 The table gives the outcome of a request raised in each cycle of a reset of
 minimum length and held until ``cfg_ack`` rises, with the network out of reset
@@ -517,23 +521,23 @@ cycles from the cycle in which ``cfg_req`` rises to the first cycle in which
    * - P0
      - Taken at the edge that ends P0, before the reset reaches the port, and
        passed to the network side, which makes the access: a write takes
-       effect. The reset then reaches the port, which waits for ``cfg_req``
-       low.
-     - none while ``cfg_req`` is high
-     - none
+       effect. The reset then reaches the port, which holds the request and
+       answers it with ``0xFFFFFFFF`` at the edge that ends P10.
+     - high in P11, ``0xFFFFFFFF``
+     - 11
    * - P1
      - Taken at the edge that ends P1 and passed on at the same edge as the
        synchronized reset, so the network side may or may not make the access
-       (in RTL simulation it does not). The port then waits for ``cfg_req``
-       low.
-     - none while ``cfg_req`` is high
-     - none
+       (in RTL simulation it does not). Held and answered as for P0.
+     - high in P11, ``0xFFFFFFFF``
+     - 10
    * - P2
      - Not taken. ``cfg_req`` is already high at the edge that ends P2, the
-       first at which the port sees the reset, so the port waits for
-       ``cfg_req`` low. No access is made.
-     - none while ``cfg_req`` is high
-     - none
+       first at which the port sees the reset, so the port holds the request
+       and answers it with ``0xFFFFFFFF`` at the edge that ends P10. No access
+       is made.
+     - high in P11, ``0xFFFFFFFF``
+     - 9
    * - P3 to P8
      - Taken at the edge that ends P10, as the port leaves reset, since it saw
        ``cfg_req`` low at the edge that ends P2. One access.
@@ -549,37 +553,43 @@ cycles from the cycle in which ``cfg_req`` rises to the first cycle in which
      - high 6 cycles later
      - 6
 
-A longer reset, low in P0 to P(M-1) and rising in PM, leaves P0 to P2 as in
-the table. A request raised in P3 to P(M+2) is then taken at the edge that ends
-P(M+2) and has ``cfg_ack`` high from P(M+8); one raised in P(M+1), the first
-cycle in which the requester sees ``cfg_rst_n`` high, waits 7 cycles; from
-P(M+2) on a request waits 6 cycles.
+A longer reset, low in P0 to P(M-1) and rising in PM, holds a request raised
+in P0 to P2 as in the table and answers it with ``cfg_ack`` high in P(M+3). A
+request raised in P3 to P(M+2) is then taken at the edge that ends P(M+2) and
+has ``cfg_ack`` high from P(M+8); one raised in P(M+1), the first cycle in
+which the requester sees ``cfg_rst_n`` high, waits 7 cycles; from P(M+2) on a
+request waits 6 cycles.
 
-A port that waits is released only by ``cfg_req`` low at a rising edge of
-``cfg_clk``, in the reset or after it. ``cfg_ack`` stays low, the port is idle
-at the next edge, and the next request is taken as usual, with ``cfg_ack`` 6
-cycles after it rises. Neither a network reset nor another configuration reset
-with ``cfg_req`` still high releases it.
+A held request that ``cfg_req`` leaves low at a rising edge of ``cfg_clk``
+before its answer, in the reset or at the first edge after it, gets none: the
+port is idle at the next edge and takes the next request as usual. A network
+reset that meets a held request does not change its answer or delay it. A
+second configuration reset that falls after the first has risen ends the
+answer's cycle as any reset ends a handshake: ``cfg_ack`` may then be high for
+one cycle only (P11 when the second reset falls in P9), and a requester that
+has seen it lowers ``cfg_req``. A request that is still high at every edge of
+the second reset is held through it as well and answered once more after it.
 
 At power-up the port's state has no value, and the flip-flop that marks the
 port's first cycle in reset (``in_reset`` in ``cfg_port``) has no reset of its
-own. A request held high
-through the power-up reset is therefore taken or waits for ``cfg_req`` low, by
-the flip-flops' power-up values. In four-state simulation the port's state
-stays unknown until ``cfg_req`` is seen low, while ``cfg_ack`` is low; the port
-is then idle. The requester that keeps ``cfg_req`` low in the reset leaves the
-port idle in every case.
+own. A request held high through the power-up reset is answered once. Where
+the power-up values do not leave the port idle with ``in_reset`` high, which
+includes four-state simulation, the port holds the request and answers it with
+``0xFFFFFFFF`` in the first cycle out of reset. Otherwise it takes the request
+once the network side is out of reset and answers it with the access's result.
+With every reset low at power-up, no access is made before the port sees its
+reset.
 
 Which row applies turns on the edge at which the port first sees the reset,
 which the pins do not show. The figures above are those of RTL simulation. In
 silicon a fall of ``cfg_rst_n`` close to the edge that ends P0 may be passed on
 a cycle late, which moves the rows P0 to P2 one cycle later, so that a request
-raised in P3 may also wait; a rise passed on a cycle late moves every
-acknowledge one cycle later. The synchronizers of the handshake and of the
-network side's copy of the configuration reset may likewise each resolve a
-cycle late. With the late rise these add at most 3 ``cfg_clk`` cycles to an
-acknowledge, so a requester that keeps the rule has ``cfg_ack`` within 10
-cycles.
+raised in P3 may also be held and answered with ``0xFFFFFFFF``. A rise passed on
+a cycle late moves every acknowledge one cycle later. The synchronizers of the
+handshake and of the network side's copy of the configuration reset may
+likewise each resolve a cycle late. With the late rise these add at most 3
+``cfg_clk`` cycles to an acknowledge, so a requester that raises ``cfg_req``
+after it has seen ``cfg_rst_n`` high has ``cfg_ack`` within 10 cycles.
 
 Address map
 ~~~~~~~~~~~
@@ -708,7 +718,7 @@ Block registers
    * - ``0x10FE``
      - ``REVISION``
      - RO
-     - ``[15:8]`` major, ``[7:0]`` minor revision of the block (1.1)
+     - ``[15:8]`` major, ``[7:0]`` minor revision of the block (1.2)
    * - ``0x10FF``
      - ``PARAMS``
      - RO
@@ -778,8 +788,9 @@ Configuration reset alone
 ``cfg_rst_n`` falls. A write that the network side had already received when the
 reset reached it takes effect; one that it had not received does not. Software
 reads the register back to learn which. Circuits and registers are kept. A
-request raised while ``cfg_rst_n`` is low is taken or waits for ``cfg_req`` low
-by the cycle in which it rises (Requests in a configuration reset).
+request raised while ``cfg_rst_n`` is low is taken, or held and answered once
+with ``0xFFFFFFFF``, by the cycle in which it rises (Requests in a configuration
+reset).
 
 Resets together and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

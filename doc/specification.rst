@@ -418,7 +418,7 @@ Revision
 --------
 
 The block's ``REVISION`` register (``0x10FE``) reads the major and minor
-revision, 1.1 for release 1.1. Its value is the pair of parameters
+revision, 1.2 for release 1.2. Its value is the pair of parameters
 ``REVISION_MAJOR`` and ``REVISION_MINOR`` of the configuration decoder, so the
 RTL of a later revision differs in those values alone. Each of its 16 bits is
 driven by a ``conb_1`` tie cell of its own (``g_revision[b].u_tie``), marked
@@ -483,7 +483,9 @@ the layout has free sites near its target.
 Reach is the largest distance from a logic cell to the centre of its nearest
 group, and a group's cells lie within 47 um (tile) and 26 um (block) of their
 centre. Both figures come from ``scripts/spares_report.py`` on the final
-layouts of the release 1.1 run, and the runs/ pictures mark the groups.
+layouts of the release 1.1 run, and the runs/ pictures mark the groups. Release
+1.2 uses ten gates of the block's group beside the configuration port, and the
+report counts the spares in use.
 
 The tile places its spares after global placement, and detailed placement
 legalises them with the rest. The block's spares were laid into the routed
@@ -540,6 +542,41 @@ judged by the project's scripts (Revision, Spare cells).
   abstract puts over an antenna limit. The sign-off's equivalence check proves
   the result equal to the synthesized 1.1 RTL.
 
+Release 1.2
+-----------
+
+Release 1.2 repairs the configuration port, which never acknowledged a request
+that was high at every edge at which it saw a configuration reset, and sets
+``REVISION`` to 1.2 (Carnelian-NOC design review, R-26). The tile is release
+1.1's. The block is a metal-only ECO on release 1.1's routed block, which make
+rebuilds in the flow variant ``release_1_1`` and checks against its digests
+before the ECO starts.
+
+- RTL: a second patch in ``eco/``, applied after release 1.1's, to a copy in
+  ``build/release_1_2``. A request held through the reset leaves the reset in
+  ``RELEASE``, as before, and the port answers it in its first cycle out of
+  reset, while ``in_reset`` is still high, with ``cfg_ack`` and
+  ``RESULT_ABORTED``. The state machine and its encoding are otherwise
+  unchanged, so the repair needs no flip-flop. The reset branch names
+  ``IDLE`` for the case in which ``cfg_req`` was seen low, so that an unknown
+  state at power-up is held too.
+- Block: ten gates of the spare group beside the port are rewired.
+  ``held = rst_n & in_reset & state[1] & cfg_req`` is formed by two NAND gates
+  and a NOR gate, ``cfg_ack``'s D becomes the old D or ``held``, and the read
+  data's hold term and network-ready term are forced low while ``held``, so
+  that every ``cfg_rdata`` register loads 1 as for an access that a network
+  reset met. The group's ``a21oi`` serves as an inverter and its ``o21ai`` as
+  a NAND gate, and its buffer drives the 18 loads of the network-ready term,
+  which an ``inv_6`` drove. Bits 0 and 1 of ``REVISION`` move to the other
+  output of their own tie cells. The ECO script checks each start instance
+  that it reads by cell and connections.
+- Sign-off: ``signoff/carnelian_noc_1_2.toml`` keeps base layers, ports, pins,
+  pin order, outline and clock tree against release 1.1's routed DEF, with
+  goals of no cell added, removed, resized or moved;
+  ``signoff/noc_tile_1_2.toml`` is release 1.1's tile configuration with
+  release 1.2's design list. Release 1.2's final DEF and netlist have digests
+  of their own (``make release-1.2-digests``).
+
 RTL freeze
 ----------
 
@@ -571,8 +608,12 @@ The outline is fixed with the RTL:
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and comes with the runs that show its effect on both levels.
 
-The RTL changed once after the freeze, for release 1.1. A review of release
+The RTL changed twice after the freeze. For release 1.1, a review of release
 1.0 for chip integration found that the block had no spare cells for
 metal-only fixes and that software could not read which revision of the block
 it ran on. The change adds ``REVISION`` to the configuration decoder and
-nothing else; the tile's RTL is unchanged.
+nothing else; the tile's RTL is unchanged. For release 1.2, a request held
+through a configuration reset was never acknowledged (Carnelian-NOC design
+review, R-26).
+The change answers it in the configuration port and sets the revision to 1.2;
+the tile's RTL is unchanged again.
