@@ -11,25 +11,28 @@ the clock and reset distribution. It is timed for 110 MHz at the slow corner
 Carnelian-NOC interface, and its floorplan, clocking and budgets are derived
 in the Carnelian-NOC specification.
 
-This document describes the layouts of release 1.1, which adds the
-``REVISION`` register and spare cells to release 1.0 (Revision register, Spare
-cells, Metal-only changes). The block of release 1.1 is release 1.0's routed
-block with those additions laid in by an ECO, and the tile was laid out anew
-from the same netlist with its spares. The pins, pin order, outline and
-supplies of both levels are those of release 1.0. Release 1.1.1 delivers these
-layouts unchanged. It rebuilds them as an ECO from release 1.0's sources, with
-release 1.1's changes kept apart (Carnelian-NOC specification, Release 1.1),
-and its final DEFs and netlists are byte-identical to those of release 1.1.
-Every figure in this document comes from the release 1.1.1 run (record Release
-1.1.1) unless another run is named, and a figure of release 1.0 is given only
-as a comparison that says so.
+This document describes the layouts of release 1.2. Its tile is release 1.1's,
+laid out anew from release 1.0's netlist with its spare cells, and the tile's
+DEF and netlist are those of release 1.1 by digest. Its block is release 1.1's,
+which is release 1.0's routed block with the ``REVISION`` register and spare
+cells laid in by an ECO (Carnelian-NOC specification, Release 1.1), repaired in
+metal alone (Carnelian-NOC specification, Release 1.2). The repair rewires ten
+spare gates of the group beside the configuration port, so that a request held
+through a configuration reset is answered once with ``0xFFFFFFFF``
+(Carnelian-NOC interface, Requests in a configuration reset), and moves two tie
+connections of the revision, so that ``REVISION`` reads 1.2 (Revision register,
+Spare cells, Metal-only changes). No cell was added, removed, resized or moved.
+The pins, pin order, outline and supplies of both levels are those of release
+1.0. Every figure in this document comes from the release 1.2 run (record
+Release 1.2) unless another run is named, and a figure of release 1.0 is given
+only as a comparison that says so.
 
-The routed block that the ECO starts from was laid out in release 1.0 with wire
-values fitted to the sign-off's extraction, and its slews and setup were
-repaired with 15% and 0.1 ns to spare, in place of 40% and 0.3 ns (run record
-Wire RC against the sign-off extraction). The tile keeps the platform's wire
-values and its own margins. Figures that rest on the tile's abstract or on the
-SRAM's typical-only timing view are marked as estimates.
+Release 1.0's routed block, on which both ECOs of the block build, was laid
+out with wire values fitted to the sign-off's extraction, and its slews and
+setup were repaired with 15% and 0.1 ns to spare, in place of 40% and 0.3 ns
+(run record Wire RC against the sign-off extraction). The tile keeps the
+platform's wire values and its own margins. Figures that rest on the tile's
+abstract or on the SRAM's typical-only timing view are marked as estimates.
 
 Requirements of the block
 -------------------------
@@ -73,9 +76,9 @@ The testbench ran the cluster clocks at the period of ``net_clk`` and at 110,
 93, 75 and 52 MHz, and ``cfg_clk`` at 50 MHz. It pairs every input of each tile
 with every output lane and checks the words and the credit return of each
 pairing, and it takes the ``INFLIGHT`` count of every ``outer_y`` tx lane past
-127 and reads it exactly (verification plan, Runs). Its twelve runs took 14.5 s
-at the block level in the bench check of the release 1.1.1 run's release bars,
-whose testbench holds the configuration reset checks, within the 40 s that the
+127 and reads it exactly (verification plan, Runs). Its twelve runs took 17.9 s
+at the block level in the bench check of the release bars on the release 1.2
+run's layouts (``make signoff-release`` at 10cc17f), within the 40 s that the
 sign-off allows. Cluster clocks faster than ``net_clk`` and ``cfg_clk``
 below 50 MHz were not tested (verification plan, Not tested).
 
@@ -163,7 +166,7 @@ exceptions (run record Hand-off views of the tile and the block).
 The make target fails when a view is missing or empty, when a level's final
 netlist is not that of its routed database, or when the block was not laid out
 against the abstract of the present tile run. It then runs two checks, which
-both passed in the release 1.1.1 run:
+both passed in the release 1.2 run:
 
 * The constraints load check reads each constraints file in OpenSTA with
   hand-off files alone: the netlist, its parasitics, the kit's cell Liberty,
@@ -190,7 +193,7 @@ and egress lane 1, with flat timing:
   below).
 * The tiles' models may read pessimistic, but no more than 0.010 ns optimistic.
 
-In the release 1.1.1 run every register path of the netlist reading gave flat
+In the release 1.2 run every register path of the netlist reading gave flat
 timing's slack to the picosecond. Where the worst path was at a port, the
 figures differed by 0.058 ns at most (the block's setup at the slow corner,
 +0.089 ns on a path to ``cluster_ne_in_ready[1]`` against flat timing's
@@ -260,7 +263,7 @@ Estimates
   register of both its clocks. The bound of 9.09 ns that they put on paths
   between registers of different clocks then also reaches paths into and out
   of a tile that cross no clock, and those paths read 39 to 41 ns pessimistic
-  in shift. In the release 1.1.1 run's hand-off timing the inner links gave
+  in shift. In the release 1.2 run's hand-off timing the inner links gave
   setup +4.277 ns with the models against +43.688 ns in flat timing at the slow
   corner, and egress lane 1 gave +2.892 ns against +43.860 ns. This touches
   only estimates that read the models, the block's sign-off among them. Flat
@@ -351,22 +354,24 @@ nothing inside the block but carry the budget of the other configuration
 inputs. In ``shift`` every port has 10.0 ns outside and 0 ns at least, against
 clocks of 50 ns.
 
-The mean arrivals below are those of the block's own registers in the release
-1.1.1 run's sign-off of the block. The block's sign-off and the hand-off
-constraints count the port budgets from the block's own registers, each
-clock's from the register nearest its mean arrival. Flat timing picks the
-register among all registers of the clock, the tiles' included, so its port
-paths can read differently from the sign-off's and from those of the hand-off
-files. In the release 1.1.1 run's hand-off timing with the tiles' netlists the
-worst figures at ports differed from flat timing's by 0.058 ns at most, and the
+The mean arrivals and port register skews below are those of the block's own
+registers in the release bars on the release 1.2 run's layouts (``make
+signoff-release`` at 10cc17f), and the reference registers are those of the
+release 1.2 run's hand-off constraints. The block's sign-off and the hand-off
+constraints count the port budgets from the block's own registers, each clock's
+from the register nearest its mean arrival. Flat timing picks the register
+among all registers of the clock, the tiles' included, so its port paths can
+read differently from the sign-off's and from those of the hand-off files. In
+the release 1.2 run's hand-off timing with the tiles' netlists the worst
+figures at ports differed from flat timing's by 0.058 ns at most, and the
 comparison allows for such differences (Views, above). One path can differ by
 more. The path from ``u_tile_ne`` pin ``ingress_ready[1]`` to
-``cluster_ne_in_ready[1]`` reads +0.089 ns with the hand-off files and
-+0.362 ns in flat timing at the slow corner (read as the paths of Flat
-timing, below), where its budget counts from a register inside ``u_tile_ne``,
-which ``cluster_ne_clk`` reaches later than the block's own registers. The
-last column gives the register from which the hand-off constraints of both
-modes count.
+``cluster_ne_in_ready[1]`` reads +0.089 ns with the hand-off files and +0.362
+ns in flat timing at the slow corner on release 1.1's files (Flat timing,
+below), where its budget counts from a register inside ``u_tile_ne``, which
+``cluster_ne_clk`` reaches later than the block's own registers. The last
+column gives the register from which the hand-off constraints of both modes
+count.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +383,8 @@ modes count.
      - Skew of the port registers, slow (ns)
      - Reference register of the hand-off constraints
    * - ``net_clk``
-     - 3.420
-     - 1.288
+     - 3.419
+     - 1.287
      - 0.224 (4,099 registers)
      - ``g_buffer[7].u_fifo.memory[6][6]``
    * - ``cluster_nw_clk``
@@ -403,20 +408,24 @@ modes count.
      - 0.004
      - ``tile_cluster_rst_n[3]``
    * - ``cfg_clk``
-     - 0.538
-     - 0.209
+     - 0.542
+     - 0.211
      - 0.004
      - ``u_cfg_port.cfg_rdata[5]``
 
-Against release 1.0 the mean arrivals moved by 0.008 ns at most (``net_clk``
-from 3.412 ns and ``cluster_sw_clk`` from 1.878 ns at the slow corner), and
-every port budget moves with its clock's mean arrival. The skew of the
-``net_clk`` port registers rose from 0.208 to 0.224 ns. The reference registers
-of ``net_clk``, ``cluster_nw_clk`` and ``cfg_clk`` are other registers than in
-release 1.0.
+Against release 1.0 the mean arrivals of ``net_clk`` and the cluster clocks
+moved by 0.008 ns at most (``net_clk`` from 3.412 ns and ``cluster_sw_clk``
+from 1.878 ns at the slow corner), and ``cfg_clk``'s lies 0.004 ns later than
+release 1.1's 0.538 ns. Every port budget moves with its clock's mean arrival.
+The skew of the ``net_clk`` port registers rose from 0.208 to 0.224 ns. The
+reference registers of ``net_clk``, ``cluster_nw_clk`` and ``cfg_clk`` are
+other registers than in release 1.0.
 
-The worst port paths of the release 1.1.1 run are as follows. The sign-off rows
-rest on the tile's abstract and are estimates.
+The worst port paths are as follows. The agent-link row is the release 1.2
+run's flat timing. The sign-off rows are those of the release bars on the
+release 1.2 run's layouts, whose worst setup and hold, +0.240 and +0.053 ns,
+equal the release 1.2 run's sign-off. They rest on the tile's abstract and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +455,7 @@ Block clocks
 The specification budgets 2.0 ns for the trunk from ``net_clk`` to the tile
 clock pins and 1.5 ns for the tile's tree, at most 4.0 ns of insertion against
 a limit of 6.0 ns, 0.8 ns of skew across both levels and 0.3 ns within a tile
-(Carnelian-NOC specification, Clocks and timing budgets). The release 1.1.1
+(Carnelian-NOC specification, Clocks and timing budgets). The release 1.2
 run's clock check measured the following across the block and its four tiles
 at the slow corner. The last figure of each insertion range carries the late
 derate of 5%.
@@ -486,7 +495,7 @@ derate of 5%.
      - 0.035
    * - ``cfg_clk``
      - 76
-     - 0.514 to 0.521 (0.547)
+     - 0.516 to 0.523 (0.549)
      - 0.007
      -
 
@@ -494,7 +503,7 @@ The ``net_clk`` registers include the spare flip-flops (19 in each tile, 21 in
 the block), each on a leaf that clocks registers only. At the fast corner
 ``net_clk`` arrives from 1.128 to 1.307 ns (1.372 ns) with 0.179 ns of skew.
 One buffer at the end of the trunk drives the clock pins of all four tiles.
-The ECO kept the trunk, and in the worst agent-link path of flat timing at the
+The ECOs kept the trunk, and in the worst agent-link path of flat timing at the
 slow corner that buffer switches at 1.599 ns with the late derate, within the
 trunk's 2.0 ns share (release 1.0: 1.60 ns). The tile's tree takes 1.683 to
 1.847 ns (1.939 ns with the late derate), more than its 1.5 ns share (release
@@ -512,13 +521,15 @@ Block power grid, area and power
 
    * - Figure
      - Limit
-     - Release 1.1.1 run, sign-off of the block
+     - Release 1.2 run
    * - Static IR drop, ``VDD``
      - 1.8%
-     - 1.466% (26.4 mV) at ``u_tile_sw``, (1092.96, 871.76) um (estimate)
+     - 1.466% (26.4 mV) at ``u_tile_sw``, (1092.96, 871.76) um (estimate,
+       release 1.2 run's sign-off, location from its release bars)
    * - Static IR drop, ``VSS``
      - 1.8%
-     - 1.379% (24.8 mV) at ``u_tile_nw``, (1042.82, 1542.24) um (estimate)
+     - 1.379% (24.8 mV) at ``u_tile_nw``, (1042.82, 1542.24) um (estimate,
+       release bars on the release 1.2 run's layouts)
    * - Die
      - 7 mm2
      - 2,648.68 x 2,414.00 um, 6.394 mm2
@@ -549,20 +560,21 @@ a simulation without cell delays, so glitch power is left out.
      - Source
    * - Block-level cells
      - 79.4 (clock 17.3, sequential 24.1, combinational 38.0)
-     - the block's layout
+     - the block's layout, release 1.2 run's sign-off
    * - Four tiles
      - 131.7
      - 32.92 mW each, from the tile's own run (estimate)
    * - Eight SRAMs, by their view
      - 48.8
      - 6.10 mW each from the typical view at the workload's activity, the
-       sign-off's macro power less the tiles and the 48.0 mW below (estimate)
+       sign-off's macro power less the tiles and the 48.0 mW below, release
+       1.2 run's sign-off (estimate)
    * - Eight SRAMs, by the specification's limits
      - 48.0
      - 6.0 mW each (``power.macro_mw``) (estimate)
    * - Total
      - 307.9
-     - about 171 mA at 1.8 V (estimate)
+     - about 171 mA at 1.8 V, release 1.2 run's sign-off (estimate)
 
 The sign-off adds the 6.0 mW per SRAM of the specification's limits to the
 power that the SRAM's view gives, so the SRAMs may be counted twice. Without
@@ -639,7 +651,7 @@ Flat timing (below). In ``shift`` every tile port has 30.0 ns outside and
 
    * - Figure
      - Budget or limit
-     - Release 1.1.1 run
+     - Release 1.2 run
    * - Setup, ``func``, slow, sign-off
      - 0 ns
      - +0.277 ns, ``u_crossbar.inflight[12]`` to ``u_crossbar.rx_credit[15]``
@@ -684,17 +696,25 @@ Flat timing (below). In ``shift`` every tile port has 30.0 ns outside and
      -
      - 32.92 mW (clock 5.93, sequential 13.11, combinational 13.88)
 
+The setup, hold, mean arrivals, ``VDD`` IR drop and power are those of the
+release 1.2 run's sign-off. The paths of the two sign-off rows and the ``VSS``
+IR drop are those of the release bars on the same layout (``make
+signoff-release`` at 10cc17f), which gave the same setup, hold and ``VDD`` IR
+drop.
+
 The tile's sign-off fed its grid at its five ``VDD`` and five ``VSS`` met4
 strap pins as ideal supplies. The block's IR drop reaches down to the tile's
-met4 straps, and the tile's own begins there, so the two add at worst to 1.54%
-on ``VDD`` and 1.44% on ``VSS`` against the 3% per rail that the specification
-shares between the levels (1.2% tile, 1.8% block). Both figures are estimates.
+met4 straps, and the tile's own begins there, so on the release 1.2 layouts the
+two add at worst to 1.54% on ``VDD`` and 1.44% on ``VSS`` against the 3% per
+rail that the specification shares between the levels (1.2% tile, 1.8% block).
+Both figures are estimates.
 
 The tile's port budgets are those of release 1.0, and they count from the
-tile's mean arrivals. The new layout moved these from 1.686 to 1.778 ns for
-``net_clk`` and from 0.908 to 0.921 ns for ``ingress_clk`` at the slow corner,
-so counted from the tile's clock pins every port budget lies 0.092 ns
-(``net_clk``) or 0.013 ns (``ingress_clk``) later than in release 1.0.
+tile's mean arrivals. At the slow corner these are 1.778 ns for ``net_clk``
+and 0.921 ns for ``ingress_clk`` in the release 1.2 run, against 1.686 and
+0.908 ns in release 1.0, so counted from the tile's clock pins every port
+budget lies 0.092 ns (``net_clk``) or 0.013 ns (``ingress_clk``) later than in
+release 1.0.
 
 Pins
 ----
@@ -712,8 +732,8 @@ west end, so the offset is the pin's x in the block's frame with the origin at
 the die's south-west corner. East and west run from the north end, so the
 offset is 2,414.00 um less the pin's y.
 
-The summary below is read from the committed tables, which the run of release
-1.1 wrote from the block's final DEF, the DEF that release 1.1.1 delivers.
+The summary below is read from the committed tables, which the release 1.2 run
+wrote from the block's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -934,7 +954,7 @@ the last of their resets has ended on both sides. At power-up the clocks are
 started with ``scan_mode`` and ``scan_en`` at 0, and every reset is held low
 for its minimum time. The testbench held each reset for exactly its minimum
 time, alone, all six together and from random inputs, and all those runs
-passed in the release 1.1.1 run's bench check.
+passed in the release 1.2 run's bench check.
 
 Around a network reset:
 
@@ -986,7 +1006,7 @@ chains in the order ``u_tile_nw``, ``u_tile_ne``, ``u_tile_se``, ``u_tile_sw``
 and then through 1,302 block flip-flops each. Chain ``4+p`` runs through tile
 ``p``'s ingress chain and the 48 block flip-flops of its cluster's clock.
 Chain 8 holds the 76 ``cfg_clk`` flip-flops. The lengths below were measured
-by the scan shift simulation of the release 1.1.1 run (``make
+by the scan shift simulation of the release 1.2 run (``make
 check-scan-shift``), which shifted a marker through every chain of the routed
 netlists with the kit's cell models and no delays, every clock driven from one
 50 ns clock, every reset high and ``scan_mode`` and ``scan_en`` at 1. All
@@ -1026,8 +1046,8 @@ while the chains shift, because with ``scan_mode`` at 1 the reset synchronizers
 pass their input straight through. ``scan_en`` forces every clock gate open.
 Each scan port has 10 ns outside the block against its chain's clock, and
 crossings between registers of different clocks are bounded to 9.09 ns as in
-``func``. Flat timing of ``shift`` in the release 1.1.1 run gave setup +0.871 ns
-at the slow corner and hold +0.055 ns at the fast corner.
+``func``. Flat timing of ``shift`` in the release 1.2 run gave setup +0.871 ns
+at the slow corner and hold +0.054 ns at the fast corner.
 
 ``scan_en`` is constant in each mode's constraints (0 in ``func``, 1 in
 ``shift``), so neither the sign-off nor flat timing times its transitions. The
@@ -1040,11 +1060,10 @@ Revision register
 -----------------
 
 ``REVISION`` (``0x10FE``, read-only) reads the block's revision as
-``[15:8]`` major and ``[7:0]`` minor, ``0x0101`` for release 1.1 and for
-release 1.1.1, which delivers the same layout. A write to it returns
-``READ_ONLY`` (5) and changes nothing. Software and production test should read
-it rather than infer the revision from the release. Before release 1.1 the
-address was unmapped and read 0.
+``[15:8]`` major and ``[7:0]`` minor, ``0x0102`` for release 1.2. A write to
+it returns ``READ_ONLY`` (5) and changes nothing. Software and production test
+should read it rather than infer the revision from the release. Release 1.1
+reads ``0x0101``, and before release 1.1 the address was unmapped and read 0.
 
 Spare cells
 -----------
@@ -1052,13 +1071,16 @@ Spare cells
 Both levels hold groups of spare cells for metal-only fixes, named
 ``spare_GROUP_INDEX_CELL``. Each group holds a ``conb_1`` tie cell, two
 ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an
-``xor2_1``, a ``mux2_2``, a ``buf_4`` and a ``sdfxtp_1``. Every input is on
-the group's tie net ``spare_GROUP_low``, every output is open, and every spare
-and tie net is marked dont_touch. The spare flip-flop's clock is on a leaf of
-the ``net_clk`` tree that clocks registers only (no clock gate and no macro),
-so that it is clocked with the registers, and its scan enable and scan data are tied low, so it is
-outside the scan chains. A fix that uses a spare cuts its inputs from the tie
-net and connects its output.
+``xor2_1``, a ``mux2_2``, a ``buf_4`` and a ``sdfxtp_1``. Every input of an
+unused spare is on the group's tie net ``spare_GROUP_low``, every output of
+one is open, and every spare and tie net is marked dont_touch. The spare
+flip-flop's clock is on a leaf of the ``net_clk`` tree that clocks registers
+only (no clock gate and no macro), so that it is clocked with the registers,
+and its scan enable and scan data are tied low, so it is outside the scan
+chains. A fix that uses a spare cuts its inputs from the tie net and connects
+its output. In the block, ten gates of group ``port`` carry the repair of
+release 1.2 (Metal-only changes), and every other spare of both levels is
+unused.
 
 .. list-table::
    :header-rows: 1
@@ -1085,9 +1107,10 @@ their gates alone, since a longer clock branch broke the clock slew limit. A
 fix there that needs a flip-flop uses a group that has one.
 
 The pictures runs/noc_tile_spares.png and runs/carnelian_noc_spares.png mark
-the groups (red) and the revision logic (orange). The spares are outside the
-equivalence checks' concern, since no output or register depends on them, and
-the sign-off's equivalence passes with them at both levels.
+the groups (red) and the revision logic (orange). The unused spares are
+outside the equivalence checks' concern, since no output or register depends
+on them. The sign-off's equivalence passes at both levels, the block's against
+the RTL of release 1.2.
 
 Metal-only changes
 ------------------
@@ -1095,13 +1118,23 @@ Metal-only changes
 A change of revision moves tie connections alone. For each bit whose value
 changes, the bit's net moves from one output of its own tie cell
 ``u_cfg_decoder.g_revision[b].u_tie`` to the other (``HI`` for 1, ``LO`` for
-0), and the net is routed again. ``make revision-trial`` did this for
-revision 1.2 on the release 1.1 layout: two bits moved, two nets were
-rerouted, no cell was added, removed, resized or moved, the sign-off's frozen
-check held the base layers, and its equivalence check proved the result equal
-to the RTL at 1.2 (record Metal-only revision trial). The RTL of the new
-revision changes ``REVISION_MAJOR`` or ``REVISION_MINOR`` of the
-configuration decoder alone, in a patch of its own in ``eco/``.
+0), and the net is routed again. The RTL of a new revision sets
+``REVISION_MAJOR`` and ``REVISION_MINOR`` of the configuration decoder in a
+patch of its own in ``eco/``, which for release 1.2 also holds the repair of
+the configuration port.
+
+Release 1.2 is a metal-only change to release 1.1's routed block
+(``eco/carnelian_noc/eco_edit_1_2.tcl``). It moved the tie connections of
+revision bits 0 and 1 (bit 0 to ``LO``, bit 1 to ``HI``) and rewired ten gates
+of the spare group ``port`` beside the configuration port. The spare report of
+the release 1.2 run gives ``spares in use: 10 cells, 10 in group port``. The
+ECO routed 22 nets again with no router violation, and added, removed, resized
+or moved no cell. The sign-off's frozen check held the base layers, ports,
+pins, pin order, outline and clock tree against release 1.1's routed DEF, its
+equivalence check proved the block equal to the RTL of release 1.2, and the
+revision tie check passed for revision 1.2 on the synthesized and final
+netlists. ``make revision-trial`` makes the revision's tie moves alone on
+release 1.1's block (record Metal-only revision trial).
 
 Flat timing
 -----------
@@ -1109,7 +1142,7 @@ Flat timing
 ``make flat-timing`` times the block and its four tiles as one design, from the
 routed netlists of both levels, their parasitics from the kit's maximum-RC
 (slow) or minimum-RC (fast) rules, and the block's constraints of each mode.
-The figures below are those of the release 1.1.1 run. Every session passed,
+The figures below are those of the release 1.2 run. Every session passed,
 with no negative slack and no failure line.
 
 .. list-table::
@@ -1134,7 +1167,7 @@ with no negative slack and no failure line.
      - +3.210 (estimate)
      - ``g_buffer[4].u_buffer.u_sram.u_macro/dout1[30]`` to
        ``g_buffer[4].u_buffer.fifo_data[30]``
-     - +0.055
+     - +0.054
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - slow
@@ -1145,27 +1178,31 @@ with no negative slack and no failure line.
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
    * - ``shift``
      - fast
-     - +6.779
-     - ``u_tile_ne/ingress_reset_n`` to
-       ``u_tile_ne/g_ingress[1].u_ingress.credit_count[9]``
-     - +0.055
+     - +6.656
+     - ``block_net_rst_n[3]`` to ``u_cfg_port.cfg_ack``
+     - +0.054
      - ``scan_in[8]`` to the scan data pin of ``u_cfg_port.cfg_rdata[24]``
 
 The script writes the worst slack of each session and the worst path through
 the agent links, the inner links and egress lane 1, but not the worst path of
-the session. The paths above, and the other paths of this document that are read
-as those of flat timing, were read with ``report_checks`` in sessions of flat
-timing's own script on the files of the release 1.1 run, whose layouts are
-those of release 1.1.1 by digest. The sessions gave the script's worst slacks
-of the release 1.1.1 run in every mode and corner. The worst hold
-path of every session is the scan input of the configuration chain into a
-flip-flop of that chain, whose minimum input delay is 0 ns.
+the session. The setup paths of ``func`` at the fast corner and of ``shift`` at
+both corners are those of the release 1.2 run's hand-off timing with the tiles'
+netlists, which gave flat timing's slack on each of them to the picosecond. The
+setup path of ``func`` at the slow corner, the hold paths and the ready paths
+of Block ports and Tile were read with ``report_checks`` in sessions of flat
+timing's own script on the files of the release 1.1 run, whose tile is that of
+release 1.2 and whose block lacks only the metal-only repair. Those sessions
+gave the release 1.2 run's worst slacks in every mode and corner except two:
+hold at the fast corner, where they gave +0.055 ns on the path shown, and setup
+of ``shift`` at the fast corner. On those files the worst hold path of every
+session is the scan input of the configuration chain into a flip-flop of that
+chain, whose minimum input delay is 0 ns.
 
 Not measured
 ------------
 
 * The IR drop in the chip's own grid and in its bumps or pads. No bump or pad
-  plan is known here, and the block's 1.47% ends at its met5 straps.
+  plan is known here, and the block's figure ends at its met5 straps.
 * Dynamic IR drop and current density.
 * Power at the slow and fast corners, power in ``shift``, and glitch power.
   The SRAMs' power rests on their typical view and the 6 mW of the

@@ -53,7 +53,8 @@ consume. Cluster sources hold ``in_valid`` and the word until ``in_ready``
 takes it. Cluster sinks drive ``out_ready`` at a rate chosen per lane. All of
 these follow the reset rules of the specification: agents hold ``valid`` and
 ``credit`` low while ``net_rst_n`` is low and for 8 cycles after, and the
-requester drops ``cfg_req`` when it sees ``cfg_rst_n`` low.
+requester drops ``cfg_req`` when it sees ``cfg_rst_n`` low, except where the
+reset_cfg run holds a request through the reset on purpose.
 
 Checks
 ~~~~~~
@@ -217,21 +218,31 @@ Runs
        both lanes of the cluster and an agent circuit through the tile.
        Circuits, credit counters and buffered words must survive.
    * - ``+test=reset_cfg``
-     - Configuration reset started at 12 offsets of a write handshake while
-       traffic runs. The register read back in the first cycle after the
-       reset holds the old or the new value, the new one if the write was
-       acknowledged. Then the outcomes of the interface specification
-       (Requests in a configuration reset), at 50 MHz ``cfg_clk`` and
-       110 MHz ``net_clk``: a read of ``0x0071`` raised with the port idle in
-       each cycle P0 to P8 of a minimum-length reset and held. Raised in P0
-       to P2 it must get no ``cfg_ack`` for 40 cycles, and once ``cfg_req``
-       has fallen the next read must have ``cfg_ack`` 6 cycles after it
-       rises. Raised in P3 to P8 it must have ``cfg_ack`` from P16. Then a
-       requester that keeps the rule raises a read in each of the five cycles
-       from the first in which it sees ``cfg_rst_n`` high (P9 to P13): each
-       must have ``cfg_ack`` within 7 cycles, in the cycle that the
-       specification gives. Every read value is compared with the model, and
-       ``cfg_ack`` must fall in the cycle after ``cfg_req`` falls.
+     - Power-up with a write of ``PRELOAD[0]`` of ``u_tile_nw`` held on the
+       configuration port from time zero and every reset low for its minimum
+       length: exactly one ``cfg_ack``, within 8 cycles of the cycle in which
+       ``cfg_rst_n`` rises, with ``OK`` or ``0xFFFFFFFF``, and the register
+       read back holding the write or its reset value (the write only with
+       ``OK``). Then a configuration reset started at 12 offsets of a write
+       handshake while traffic runs. The register read back in the first
+       cycle after the reset holds the old or the new value, the new one if
+       the write was acknowledged. Then the outcomes of the interface
+       specification (Requests in a configuration reset), at 50 MHz
+       ``cfg_clk`` and 110 MHz ``net_clk``: a read of ``0x0071`` raised with
+       the port idle in each cycle P0 to P8 of a minimum-length reset and
+       held. Raised in P0 to P2 it must have ``cfg_ack`` in P11 with
+       ``0xFFFFFFFF``, no further ``cfg_ack`` in the 40 cycles after
+       ``cfg_req`` falls, and the next read ``cfg_ack`` 6 cycles after it
+       rises. Raised in P3 to P8 it must have ``cfg_ack`` from P16. A write
+       of ``PRELOAD[0]`` held from each of P0 to P2, alone, with a second
+       configuration reset falling in P9, and with a network reset starting
+       in P0, must have the same single ``cfg_ack`` in P11 with
+       ``0xFFFFFFFF``, and the register must read the write or its old value.
+       Then a requester that raises a read in each of the five cycles from
+       the first in which it sees ``cfg_rst_n`` high (P9 to P13) must have
+       ``cfg_ack`` within 7 cycles, in the cycle that the specification gives.
+       Every read value is compared with the model, and ``cfg_ack`` must fall
+       in the cycle after ``cfg_req`` falls.
    * - ``+test=reset_all``
      - All six resets overlapping in mid-traffic on the ten circuits of the
        network reset run at random offsets, six times, with the first access
@@ -258,7 +269,10 @@ the config run they took 18.0 s at the block level and 18.1 s at the tile
 level, with both levels' source checks and a layout run sharing the machine;
 the config row below is from that run. With the configuration reset outcomes
 in the reset_cfg run (design review R-26) they took 11.6 s at the block level
-and 13.0 s at the tile level; the reset_cfg row is from that run, the other
+and 13.0 s at the tile level. With the held requests of release 1.2 in the
+reset_cfg run they took 17.9 s at the block level and 16.4 s at the tile level
+in the release bars of the release 1.2 run's layouts, with continuous
+integration sharing the machine; the reset_cfg row is from that run, the other
 rows from the release run.
 Every caller of the configuration requester waits on one event that the
 requester raises after each access. A wait on each caller's own ticket made Verilator evaluate several
@@ -296,9 +310,9 @@ hundred trigger expressions at every time step, and the runs then took 49 s.
      - 0.59 s
      - 0.60 s
    * - ``test=reset_cfg``
-     - 42 us
-     - 0.29 s
-     - 0.21 s
+     - 72 us
+     - 0.51 s
+     - 0.40 s
    * - ``test=reset_all``
      - 78 us
      - 0.66 s
@@ -423,11 +437,14 @@ Not tested
   gives no reset value for the tile's ``egress_data`` or inner ``tx_data``.
   None of these registers reaches a block output outside a valid word, so the
   block's ports cannot show them.
-* A configuration request that rises during a configuration reset, after
-  ``cfg_req`` was low in an earlier cycle of it. The specification covers a
-  request high in every cycle of the reset and one that rises after it. The
-  held-request case takes the cycles of the reset as the port sees them, two
-  ``cfg_clk`` cycles behind the pin.
+* Power-up values that leave the configuration port idle with ``in_reset``
+  high, in which the port takes a request held through the power-up reset
+  instead of answering it with ``0xFFFFFFFF``. Four-state simulation gives the
+  held case; the run's check accepts either answer, and which one the
+  sign-off's two-state simulation takes is not recorded.
+* A request still held through the whole of a second configuration reset
+  after its answer, which the port answers again. The bench's requester
+  lowers ``cfg_req`` once it has seen ``cfg_ack``.
 * A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
   before ``cfg_ack``. The handshake forbids it.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest

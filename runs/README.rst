@@ -339,3 +339,25 @@ router's violations after detailed routing. Area is the die.
      - 0
      - 6.394
      - Release 1.1.1
+   * - noc_tile, release 1.2 run, release 1.1's tile
+     - d419b5a
+     - tile
+     - sign-off and release bars, passed; layout equal to release 1.1's
+     - +0.127
+     - 0.000
+     - +0.103
+     - not read
+     - 0
+     - 0.3257
+     - Release 1.2
+   * - carnelian_noc, release 1.2 run, metal-only ECO on release 1.1's block
+     - d419b5a
+     - block
+     - sign-off and release bars, passed; every script passed; base layers equal to release 1.1's
+     - +0.142
+     - 0.000
+     - +0.057
+     - not read
+     - 0
+     - 6.394
+     - Release 1.2
