@@ -139,8 +139,8 @@ Runs
        every stream buffer and of the block, written and read (``UNMAPPED``,
        reads give 0). Upper half of tile writes set to noise.
 
-       ``REVISION`` (``0x10FE``) read against the model and against 0x0101,
-       the value of release 1.1, then written with random data, all ones and
+       ``REVISION`` (``0x10FE``) read against the model and against 0x0102,
+       the value of release 1.2, then written with random data, all ones and
        all zeros (``READ_ONLY`` each time) and read after each write, unchanged.
        Each of the 16 addresses one bit away from ``0x10FE``, ``PARAMS`` among
        them, is read, written and read again against the model, so a decode
@@ -389,7 +389,7 @@ Revision mutants
 ``make revision-mutants`` (``scripts/revision_mutants.mk``) shows that the
 bench catches a wrong revision. Each patch in
 ``tests/cases/revision_mutants`` changes one thing of ``REVISION`` in
-release 1.1's ``cfg_decoder.sv``, and is applied to a copy of release 1.1's
+release 1.2's ``cfg_decoder.sv``, and is applied to a copy of release 1.2's
 RTL under ``build/checks/revision_mutants/``. The config run (``+test=config``) is
 simulated on each copy with the project's four-state simulator
 (``$(SIMULATE)`` in ``tools/tools.mk``, with the kit's cell models for the tie
@@ -412,7 +412,7 @@ does not apply, or if the control fails.
      - the decoded address ``0x10FE`` with bit 0, 1 or 12 inverted
        (``0x10FF``, ``0x10FC``, ``0x00FE``)
    * - ``decode_ignores_bit8``
-     - address bit 8 left out of the decode, so ``0x11FE`` also reads 0x0101
+     - address bit 8 left out of the decode, so ``0x11FE`` also reads 0x0102
    * - ``read_arm_zero``, ``read_arm_params``
      - the read arm returns 0, or ``PARAMS``
    * - ``write_arm_unmapped``
@@ -420,7 +420,7 @@ does not apply, or if the control fails.
        gives ``UNMAPPED``
    * - ``tie_swap_bit0``, ``tie_swap_bit15``
      - the ``HI`` and ``LO`` outputs of one bit's tie cell swapped: bit 0
-       reads 0, bit 15 reads 1
+       and bit 15 read 1
 
 Not tested
 ----------
