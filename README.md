@@ -67,9 +67,8 @@ signoff-release` gave SIGNOFF PASS at both levels on the same layouts (30 and
 32 checks passed, the record check included) in 49.1 minutes. Continuous
 integration (`.ci/run`) passed from a clean clone of 10cc17f with an empty
 HOME in 1,858 s, sharing the machine with the release bars. Release 1.2 is
-released.
-The figures below come from that run (record Release 1.2) unless a row names
-another.
+released. The figures below come from the release run (record Release 1.2)
+unless a row names another.
 
 The integration notes are in [doc/integration.rst](doc/integration.rst), and
 the tools and the step each runs in [tools/README.rst](tools/README.rst).
