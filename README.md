@@ -66,7 +66,8 @@ brought to 10cc17f, which changes nothing that the layouts read, and `make
 signoff-release` gave SIGNOFF PASS at both levels on the same layouts (30 and
 32 checks passed, the record check included) in 49.1 minutes. Continuous
 integration (`.ci/run`) passed from a clean clone of 10cc17f with an empty
-HOME in 1,858 s, sharing the machine with the release bars. Release 1.2 is
+HOME in 1,858 s, sharing the machine with the release bars, and again from a
+clean clone of 1c8fe60, whose later commits change documents only, in 2,437 s. Release 1.2 is
 released. The figures below come from the release run (record Release 1.2)
 unless a row names another.
 
