@@ -168,8 +168,7 @@ coverage and mutants at both levels. A first attempt stopped at once, because
 the script that started it passed an empty ``OPENROAD_EXE`` to the build; the
 run above kept the machine's environment with an empty HOME. A second run,
 from a clean clone of 1c8fe60 (later commits change documents only), passed in
-2,437 s (40.6 min) with the machine otherwise idle; most of it is the source
-checks' testbench, coverage and mutant runs at both levels.
+2,437 s (40.6 min) with the machine otherwise idle.
 
 Not run
 -------
