@@ -425,7 +425,9 @@ synchronizers resolve late. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 The requester then lowers ``cfg_req`` and the port lowers ``cfg_ack`` at the
 first rising edge of ``cfg_clk`` at which it samples ``cfg_req`` low. A new
 request may start once ``cfg_ack`` is low. One request gives exactly one access
-and one acknowledge.
+and one acknowledge, except that a request still high at every edge of a later
+configuration reset is answered once more after it, with ``0xFFFFFFFF``
+(Requests in a configuration reset).
 
 The port does not take a request while the network side is in reset. A
 requester that raises ``cfg_req`` only after it has seen ``cfg_rst_n`` high, as
@@ -763,9 +765,10 @@ values once the reset is over. A request that the port has not taken by then
 waits. The port takes it at the third rising edge of ``cfg_clk`` after the
 network side leaves reset, which it does at the fourth rising edge of
 ``net_clk`` after ``net_rst_n`` rises. The access takes effect, and ``cfg_ack``
-rises at the fifth rising edge of ``cfg_clk`` after the one that took it. At
-50 MHz ``cfg_clk`` and 110 MHz ``net_clk`` that is within 10 ``cfg_clk`` cycles
-of the rise of ``net_rst_n``, or 14 when the synchronizers resolve late.
+rises at the fifth rising edge of ``cfg_clk`` after the one that took it at
+50 MHz ``cfg_clk`` and 110 MHz ``net_clk``, within 10 ``cfg_clk`` cycles of the
+rise of ``net_rst_n`` or 14 when the synchronizers resolve late, and at the
+third to fifth at a slower ``cfg_clk`` (Handshake).
 
 Cluster reset alone
 ~~~~~~~~~~~~~~~~~~~

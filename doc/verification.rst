@@ -442,9 +442,10 @@ Not tested
   instead of answering it with ``0xFFFFFFFF``. Four-state simulation gives the
   held case; the run's check accepts either answer, and which one the
   sign-off's two-state simulation takes is not recorded.
-* A request still held through the whole of a second configuration reset
-  after its answer, which the port answers again. The bench's requester
-  lowers ``cfg_req`` once it has seen ``cfg_ack``.
+* A request still high at every edge of a later configuration reset after
+  its answer, which the port answers once more with ``0xFFFFFFFF`` as the
+  interface specification states (Handshake). The bench's requester lowers
+  ``cfg_req`` once it has seen ``cfg_ack``.
 * A held request whose ``cfg_write``, ``cfg_addr`` or ``cfg_wdata`` change
   before ``cfg_ack``. The handshake forbids it.
 * Which words a cluster reset removes from an ingress lane. Up to the 8 newest

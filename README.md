@@ -152,11 +152,11 @@ Open or not done, with the reason:
   flip-flop, because a spare flip-flop more than 30 um from a strong `net_clk`
   leaf's flip-flops broke the clock slew limit. Release 1.2 used 10 of the 11
   gates of the group beside the configuration port, which holds no flip-flop.
-- A request held high through the whole of a later configuration reset after
-  its answer is answered again, since the port cannot tell it from a new
-  request held through that reset. A requester lowers `cfg_req` once it has
-  seen `cfg_ack`, which can then be high for a single cycle. The testbench's
-  requester does so, and the case of one that does not is not simulated.
+- A request still high at every edge of a later configuration reset after its
+  answer is answered once more after it, with `0xFFFFFFFF`, as the interface
+  specification states (Handshake); the access is not repeated. The
+  testbench's requester lowers `cfg_req` once it has seen `cfg_ack`, so this
+  case is not simulated.
 - At power-up, flip-flops that power up idle with `in_reset` high make the
   port take a held request after the reset instead of answering it with
   `0xFFFFFFFF`; either way it is answered once. Only the held case is
